@@ -1,0 +1,257 @@
+BANCHORY-MC interface
+=====================
+
+BANCHORY-MC takes block commands on ``cmd_*``, asks the reference cache for
+windows on ``ref_req_*``, receives window rows on ``ref_row_*`` and sends
+prediction beats on ``pred_*``. These four ports run on ``mc_clk``. The
+register file is reached over APB3 on ``pclk``. This document gives what is
+seen at the ports and registers, and is the basis of the testbench.
+
+Ports
+-----
+
+Every valid/ready port transfers a word in each cycle in which both valid and
+ready are high at the rising edge of its clock. Every output is driven from a
+flop. Valid and ready outputs pass only through the gate that forces them low
+while their domain is in reset.
+
+=================  ====  =====  ======================================================
+port               dir   bits   function
+=================  ====  =====  ======================================================
+``mc_clk``         in    1      main clock, 1.125 GHz
+``mc_rst_n``       in    1      main reset, active low, asynchronous assertion
+``cmd_valid``      in    1      command beat valid
+``cmd_ready``      out   1      command beat accepted
+``cmd_data``       in    128    command beat
+``ref_req_valid``  out   1      window request valid
+``ref_req_ready``  in    1      window request accepted
+``ref_req_data``   out   64     window request
+``ref_row_valid``  in    1      window row valid
+``ref_row_ready``  out   1      window row accepted
+``ref_row_data``   in    256    window row
+``pred_valid``     out   1      prediction beat valid
+``pred_ready``     in    1      prediction beat accepted
+``pred_data``      out   64     prediction beat
+``pred_sched``     out   1      pulse that starts the fixed latency of one subblock
+``pclk``           in    1      APB clock, 200 MHz, asynchronous to ``mc_clk``
+``presetn``        in    1      APB reset, active low, asynchronous assertion
+``apb_psel``       in    1      APB select
+``apb_penable``    in    1      APB enable
+``apb_pwrite``     in    1      APB write
+``apb_paddr``      in    12     APB byte address
+``apb_pwdata``     in    32     APB write data
+``apb_prdata``     out   32     APB read data
+``apb_pready``     out   1      APB ready
+``apb_pslverr``    out   1      APB error
+``scan_en``        in    1      scan shift enable, 0 in functional mode
+``scan_mode``      in    1      scan test mode, 0 in functional mode
+``scan_in``        in    8      scan chain inputs
+``scan_out``       out   8      scan chain outputs
+=================  ====  =====  ======================================================
+
+Commands
+--------
+
+A command is two beats on ``cmd_data``, first beat then second beat. Bits
+``[1:0]`` of the first beat give the kind. The second beat of a CTU header is
+ignored.
+
+CTU header (kind 0):
+
+==========  =====  ====================================================
+bits        name   meaning
+==========  =====  ====================================================
+``1:0``     kind   0
+``14:2``    ctu_x  horizontal position of the CTU in samples (0 to 8191)
+``27:15``   ctu_y  vertical position of the CTU in samples (0 to 8191)
+==========  =====  ====================================================
+
+Block command (kind 1), first beat:
+
+==========  ===========  =============================================================
+bits        name         meaning
+==========  ===========  =============================================================
+``1:0``     kind         1
+``5:2``     x8           horizontal position inside the CTU, in units of 8 samples
+``9:6``     y8           vertical position inside the CTU, in units of 8 samples
+``12:10``   log2w_m3     log2 of the width less 3 (0 to 4: 8 to 128 samples)
+``15:13``   log2h_m3     log2 of the height less 3 (0 to 4)
+``17:16``   dir          1: list 0 only, 2: list 1 only, 3: both lists
+``21:18``   ref_idx0     reference index of list 0
+``25:22``   ref_idx1     reference index of list 1
+``27:26``   affine       0: translational, 1: four-parameter, 2: six-parameter
+``28``      bio_sel      BIO selected
+``29``      bgc_sel      BGC selected
+``30``      bgc_idx      BGC direction
+``32:31``   bgc_shift    BGC shift less 1 (k = bgc_shift + 1)
+``39:33``   tag          returned in every prediction beat of the block
+``127:40``  vectors      bits 87:0 of the vector field
+==========  ===========  =============================================================
+
+The second beat holds bits 215:88 of the vector field. The field holds twelve
+18-bit signed vectors at 1/16 sample. Vector ``n`` occupies bits
+``18n+17:18n``, with ``n = 6 * list + 2 * point + component`` (component 0 is
+horizontal). Point 0 is the top-left control point, point 1 the top-right and
+point 2 the bottom-left. A translational block uses point 0 only.
+
+A block command is dropped, and ``CMD_ERRORS`` counts it, when ``dir`` is 0,
+``affine`` is 3, a size code is above 4, an affine block is narrower or lower
+than 16 samples, or the kind is 2 or 3. A dropped command still takes two beats.
+The CTU position applies to every block command that follows it, until the
+next header. After reset the CTU position is (0, 0).
+
+Pieces and subblocks
+--------------------
+
+A block of width ``W`` and height ``H`` at ``X = ctu_x + 8 * x8`` and
+``Y = ctu_y + 8 * y8`` is cut into pieces of ``min(W, 16)`` by ``min(H, 16)``
+samples, processed in raster order. The piece index counts from 0 in that
+order. An affine piece (always 16 by 16) has four 8x8 subblocks in raster order.
+A translational piece is its own subblock.
+
+Window requests
+---------------
+
+For each piece the unit requests one window per list and subblock, list 0
+before list 1, subblocks in order. Each request is one 64-bit word:
+
+==========  ========  ============================================================
+bits        name      meaning
+==========  ========  ============================================================
+``15:0``    x         picture column of window sample 0, signed
+``31:16``   y         picture row of window row 0, signed
+``35:32``   ref_idx   reference index
+``36``      list      reference list
+``41:37``   rows      number of rows (15, 17 or 25)
+``46:42``   width     samples used in each row (15, 17 or 25)
+``63:47``   zero
+==========  ========  ============================================================
+
+The cache answers every request with exactly ``rows`` rows, in request order,
+row 0 first. Sample ``j`` of a row is at bits ``10j+9:10j``; a row carries
+samples 0 to 24 and the unit ignores samples at or beyond ``width`` and bits
+255:250. The cache applies picture padding. ``ref_row_ready`` is high only
+while the unit expects rows, and rows may arrive with any gaps.
+
+Prediction beats
+----------------
+
+Each beat carries four samples of one row of one subblock:
+
+==========  ==========  =====================================================
+bits        name        meaning
+==========  ==========  =====================================================
+``39:0``    samples     sample ``i`` at bits ``10i+9:10i``, columns ``4g+i``
+``46:40``   tag         tag of the block command
+``52:47``   piece       piece index within the block
+``56:53``   row         row within the piece (0 to 15)
+``58:57``   group       column group ``g`` within the piece (0 to 3)
+``59``      last        last beat of the block
+``63:60``   zero
+==========  ==========  =====================================================
+
+Beats leave in this order: pieces in raster order, subblocks in raster order,
+then column groups from left to right, then rows from top to bottom. A
+translational piece of width 8 has groups 0 and 1. An affine subblock ``k``
+has groups ``2 * (k mod 2)`` and ``2 * (k mod 2) + 1`` and rows
+``8 * (k div 2)`` to ``8 * (k div 2) + 7``.
+
+Fixed latency
+-------------
+
+``pred_sched`` pulses for one cycle once per subblock, when the unit starts to
+read the window of the last list that the subblock uses (list 1 for a
+bi-predicted block, the only list otherwise). With ``pred_ready`` held high,
+the first beat of that subblock is valid exactly ``LATENCY`` cycles after the
+pulse, for every kind of piece. ``LATENCY`` is 38 and the specification's
+limit is 60. While ``pred_ready`` is low, beats wait and the fixed latency is
+not kept.
+
+Throughput
+----------
+
+With the cache returning a row in every cycle and ``pred_ready`` high, a
+stream of bi-predicted 16x16 blocks (translational, with or without BIO or
+BGC) takes at most 204 cycles per block, and of affine 16x16 blocks at most
+244. The specification's limit for any bi-predicted 16x16 block is 260.
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses. Every access completes in its
+access phase (``apb_pready`` high with ``apb_penable``). Unused bits read 0.
+
+==========  ==============  ======  ===========  =====================================================
+address     name            access  side         content
+==========  ==============  ======  ===========  =====================================================
+``0x000``   ``ID``          RO      ``pclk``     ``0x4D43_0100``
+``0x004``   ``CTRL``        RW      ``pclk``     bit 0 ``bio_enable`` (reset 1), bit 1 ``bgc_enable`` (reset 1)
+``0x008``   ``STATUS``      RO      ``mc_clk``   bit 0 busy (a command, window or beat is in flight)
+``0x00C``   ``PIECES``      RO      ``mc_clk``   pieces whose last beat has left, modulo 2^32
+``0x010``   ``IGNORED``     RO      ``mc_clk``   selects that did not apply, modulo 2^32
+``0x014``   ``CMD_ERRORS``  RO      ``mc_clk``   dropped block commands, modulo 2^32
+``0x018``   ``RESETS``      RO      ``pclk``     bit 0 ``mc_clk`` domain in reset
+==========  ==============  ======  ===========  =====================================================
+
+An access to any other address, and a write to a read-only register, ends with
+``apb_pslverr`` set and has no effect. The registers of the ``mc_clk`` side are
+copies, refreshed through a handshake at least every 32 ``pclk`` cycles, so a
+read can lag the counter by that long.
+
+A change of ``CTRL`` reaches the ``mc_clk`` side through a handshake and
+applies to block commands whose first beat is accepted after it arrives.
+Software changes ``CTRL`` only while ``STATUS.busy`` is 0 and waits 16
+``pclk`` cycles before the next command. A select that ``CTRL`` disables is
+not applied and not counted.
+
+BIO applies to a bi-predicted translational block whose ``bio_sel`` is set.
+BGC applies to a bi-predicted block of 256 samples or more whose ``bgc_sel``
+is set. A set select that does not apply is ignored, and ``IGNORED`` counts
+one for it (two for a command with both).
+
+Resets
+------
+
+``mc_rst_n`` resets the ``mc_clk`` domain, and ``presetn`` the ``pclk``
+domain. Each is asserted asynchronously and released through a two-stage
+synchronizer in its own domain. While a domain is in reset, its valid and
+ready outputs are low, so no transfer completes on its ports.
+
+``mc_rst_n`` is the decoding pipe's reset. The command source, the reference
+cache and reconstruction are reset with it and drop all that is in flight.
+Commands, windows and beats in the unit are lost. The counters return to 0.
+The ``pclk`` domain keeps running: ``RESETS`` bit 0 reads 1, and reads of
+``STATUS``, ``PIECES``, ``IGNORED`` and ``CMD_ERRORS`` end with
+``apb_pslverr`` set and data 0. Writes to ``CTRL`` are accepted.
+
+``presetn`` resets ``CTRL`` to its reset value and ends any access. The
+``mc_clk`` domain keeps running, finishes the commands it has accepted with
+the settings they were accepted with, and holds ``cmd_ready`` low.
+
+After either reset ends, the ``pclk`` side sends ``CTRL`` through the
+handshake again, and ``cmd_ready`` stays low until that transfer has arrived,
+within 64 ``mc_clk`` cycles and 16 ``pclk`` cycles. An APB access may start in
+the first ``pclk`` cycle after ``presetn`` is released, and a command beat may
+be offered in the first ``mc_clk`` cycle after ``mc_rst_n`` is released; the
+beat is accepted once ``cmd_ready`` rises.
+
+Scan
+----
+
+In the ``shift`` mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run
+at 100 MHz. There are eight chains: ``scan_in[n]`` to ``scan_out[n]``, chains
+0 to 6 on ``mc_clk`` and chain 7 on ``pclk``. ``scan_mode`` bypasses both reset
+synchronizers. Synchronizer flops are not on the chains. In the functional
+mode ``scan_out`` is undefined and ``scan_en`` and ``scan_mode`` must be 0.
+
+Shared resources
+----------------
+
+Window requests and rows: rows always belong to the oldest request that has
+not received all its rows. The unit holds at most eight requests in flight.
+
+Two commands never meet on one register or memory word. Each piece's windows
+go to one of two banks (even and odd pieces alternate), and a bank is written
+again only after its windows have been read. ``CTRL`` writes and the replay
+after a reset meet on one handshake: the latest value written wins, and the
+``mc_clk`` side applies the last transfer it has received.

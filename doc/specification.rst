@@ -1,0 +1,347 @@
+BANCHORY-MC specification
+=========================
+
+BANCHORY-MC is the luma inter-prediction unit of one decoding pipe of an AVS3
+UHD decoder. It fetches reference windows for each block command, filters them
+with AVS3's separable 8-tap luma filters at 1/16 sample, refines bi-prediction
+with bi-directional optical flow (BIO) or corrects it with bi-directional
+gradient correction (BGC), and sends 10-bit prediction samples to
+reconstruction. Two units in the SoC together cover 8K at 60 frames/s, about
+one luma sample per cycle each. The block is hardened flat on ASAP7 as
+``banchory_mc`` and closed at 1.125 GHz on ``mc_clk``.
+
+What is seen at the ports and registers is given in the interface document
+(BANCHORY-MC interface). This document gives the processing, the targets, the
+structure and the physical plan.
+
+Targets
+-------
+
+=============================  ===============================================================
+item                           target
+=============================  ===============================================================
+``mc_clk``                     888.8 ps, met at SS (0.63 V, 100 C) with 5% OCV; hold at SS and FF
+``pclk``                       5 ns, asynchronous to ``mc_clk``
+scan shift                     10 ns on both clocks
+uncertainty                    27 ps setup, 8 ps hold, every mode
+command inputs and outputs     444 ps against ``mc_clk``
+reference request and rows     356 ps against ``mc_clk``
+prediction port                400 ps against ``mc_clk``
+APB                            50% of the ``pclk`` period
+modes                          ``func`` and ``shift``, full scan, clock gates in every unit
+outline                        width 1.2 times height, 54% starting utilization
+keep-out                       20 x 20 um at the northeast corner, only M6 and M7 above it
+pin edges                      command, request, rows west; prediction east; APB, scan north
+routing layers                 M1 to M7
+static IR drop                 3% per rail, each macro counted at 3 mW
+Vt mix                         SLVT at most 35% of cells after every stage, RVT at least 35% at delivery
+bi-predicted 16x16 block       at most 260 cycles in a sustained stream
+fixed latency                  at most 60 cycles from ``pred_sched`` to the subblock's first beat
+cells                          about 50,000 planned, at most 100,000 by the sign-off limit
+=============================  ===============================================================
+
+Processing
+----------
+
+Sample positions are in the picture. ``R(x, y)`` is a reference sample of the
+list's reference picture, as the cache returns it. Vectors are at 1/16 sample.
+``>>`` is an arithmetic shift right of a two's complement value, and
+``Clip3(a, b, v)`` limits ``v`` to ``[a, b]``.
+
+Filter table
+~~~~~~~~~~~~
+
+``C[f][t]`` for phase ``f`` (0 to 15) and tap ``t`` (0 to 7) is AVS3's 1/16
+sample luma table:
+
+=====  ===================================
+phase  taps 0 to 7
+=====  ===================================
+0      0, 0, 0, 64, 0, 0, 0, 0
+1      0, 1, -3, 63, 4, -2, 1, 0
+2      -1, 2, -5, 62, 8, -3, 1, 0
+3      -1, 3, -8, 60, 13, -4, 1, 0
+4      -1, 4, -10, 58, 17, -5, 1, 0
+5      -1, 4, -11, 52, 26, -8, 3, -1
+6      -1, 3, -9, 47, 31, -10, 4, -1
+7      -1, 4, -11, 45, 34, -10, 4, -1
+8      -1, 4, -11, 40, 40, -11, 4, -1
+9      -1, 4, -10, 34, 45, -11, 4, -1
+10     -1, 4, -10, 31, 47, -9, 3, -1
+11     -1, 3, -8, 26, 52, -11, 4, -1
+12     0, 1, -5, 17, 58, -10, 4, -1
+13     0, 1, -4, 13, 60, -8, 3, -1
+14     0, 1, -3, 8, 62, -5, 2, -1
+15     0, 1, -2, 4, 63, -3, 1, 0
+=====  ===================================
+
+Subblock vectors
+~~~~~~~~~~~~~~~~
+
+A translational subblock takes the list's point-0 vector. For an affine block
+of width ``W = 2^w`` and height ``H = 2^h``, with control points ``v0``, ``v1``
+and ``v2`` of the list::
+
+  dhx = (v1x - v0x) << (7 - w)        dhy = (v1y - v0y) << (7 - w)
+  four-parameter:  dvx = -dhy         dvy = dhx
+  six-parameter:   dvx = (v2x - v0x) << (7 - h)
+                   dvy = (v2y - v0y) << (7 - h)
+
+The subblock whose top-left sample is at ``(sx, sy)`` inside the block has its
+centre at ``(xc, yc) = (sx + 4, sy + 4)`` and the vector::
+
+  mvx = Clip3(-131072, 131071, ((v0x << 7) + dhx * xc + dvx * yc + 64) >> 7)
+  mvy = Clip3(-131072, 131071, ((v0y << 7) + dhy * xc + dvy * yc + 64) >> 7)
+
+Interpolation
+~~~~~~~~~~~~~
+
+For a subblock of ``w`` by ``h`` samples at ``(px, py)`` with vector
+``(mvx, mvy)``, the phases are ``fx = mvx & 15`` and ``fy = mvy & 15`` and the
+integer offsets ``ix = mvx >> 4`` and ``iy = mvy >> 4``. A prediction sample at
+column ``c`` and row ``r`` of the subblock is::
+
+  A(c, y) = (sum over t of C[fx][t] * R(px + ix + c - 3 + t, y)) >> 2
+  P(c, r) = (sum over t of C[fy][t] * A(c, py + iy + r - 3 + t)) >> 6
+
+``A`` fits 16 bits signed and ``P`` 17 bits signed for every input, because the
+table's positive taps add up to at most 88 and its negative taps to at least
+-24. ``P`` carries 14-bit precision: an integer vector gives ``P = 16 * R``.
+Translational subblocks with BIO need ``P`` one sample beyond each edge
+(``c`` from -1 to ``w``, ``r`` from -1 to ``h``), and every translational
+subblock is filtered over that border so that all take the same path.
+
+Uni-prediction
+~~~~~~~~~~~~~~
+
+``O = Clip3(0, 1023, (P + 8) >> 4)``.
+
+Bi-prediction
+~~~~~~~~~~~~~
+
+With ``P0`` and ``P1`` from list 0 and list 1::
+
+  O = Clip3(0, 1023, ((P0 + P1 + b + 16) >> 5) + g)
+
+``b`` is the BIO offset and ``g`` the BGC correction, each 0 where it does not
+apply. The rules for which selects apply are in the interface document.
+
+BIO
+~~~
+
+For each sample of the subblock and each list ``L``::
+
+  gxL = (PL(c + 1, r) >> 6) - (PL(c - 1, r) >> 6)
+  gyL = (PL(c, r + 1) >> 6) - (PL(c, r - 1) >> 6)
+  tx  = (gx0 + gx1) >> 1
+  ty  = (gy0 + gy1) >> 1
+  dI  = (P1 >> 4) - (P0 >> 4)
+
+For each 4x4 block, aligned to the subblock, sums over its 16 samples::
+
+  s1 = sum tx * tx      s2 = sum tx * ty      s3 = sum tx * dI
+  s5 = sum ty * ty      s6 = sum ty * dI
+
+  vx = s1 > 0 ? Clip3(-32, 32, (-(s3 << 3)) >> floor(log2(s1))) : 0
+  vy = s5 > 0 ? Clip3(-32, 32, (-(s6 << 3) - vx * s2) >> floor(log2(s5))) : 0
+
+and for each of its samples::
+
+  b = (vx * (gx0 - gx1) + vy * (gy0 - gy1)) >> 3
+
+Each gradient fits 11 bits signed, ``dI`` 13 bits, ``s1`` and ``s5`` 25 bits
+unsigned, ``s2`` 25 bits signed, ``s3`` and ``s6`` 28 bits signed, and ``b``
+15 bits signed. The correlation window is the 4x4 block itself, so every block
+needs only its own samples and the one-sample border of the subblock.
+
+BGC
+~~~
+
+With ``k = bgc_shift + 1``::
+
+  g = (bgc_idx ? (P0 - P1) : (P1 - P0)) >> (k + 4)
+
+AVS3 fixes ``k`` at 3; the command carries it so that the SoC can follow later
+profiles.
+
+Structure
+---------
+
+============================  ===============================================  =========================
+unit                          modules                                          macros
+============================  ===============================================  =========================
+command intake, registers     ``mc_command_intake``, ``mc_registers``          none
+scheduler                     ``mc_scheduler``                                 none
+affine subblock motion        ``mc_affine_motion``                             none
+reference windows             ``mc_reference_window``                          ``u_window_l0a``, ``u_window_l0b``, ``u_window_l1a``, ``u_window_l1b``
+interpolation array           ``mc_interpolator``, ``mc_filter_lane``          none
+gradient and BIO              ``mc_gradient_bio``                              ``u_list0_store_a``, ``u_list0_store_b``
+blend and output              ``mc_blend``                                     none
+============================  ===============================================  =========================
+
+SRAMs, clock gates and synchronizers sit behind ``mc_sram_64x256``,
+``mc_clock_gate``, ``mc_sync_bit`` and ``mc_reset_sync``. Every unit gates
+the clock of its pipeline registers with its own ``mc_clock_gate``.
+
+Schedule
+~~~~~~~~
+
+The intake assembles the two beats, checks the encodings and passes block
+commands to the scheduler, which cuts them into pieces and subblocks, computes
+window positions (with the affine unit for affine blocks) and sends the window
+requests. Each piece takes one bank of the window macros of each list it uses
+(even pieces bank a, odd pieces bank b). A translational window of 25 rows and
+the four affine windows of 15 rows (60 rows) fit one 64-row macro. When all
+rows of a window have been written, the scheduler hands one read pass to the
+array. A bank is written again only after its last pass has been read.
+
+The array walks a window in vertical strips of four output columns, one
+window row per cycle. Its six filter columns are the strip's four lanes and
+one guard column on each side, which give the horizontal gradients of the
+strip's edge columns. With strips of four columns and the 4x4 correlation
+window, no strip needs another strip's samples. The horizontal filter of each
+filter column produces one ``A`` value per row, and an 8-entry shift register
+per column feeds the vertical filter, so no line buffer is needed.
+
+==================================  ==============  ===============  ============
+subblock                            rows x strips   cycles per list  both lists
+==================================  ==============  ===============  ============
+translational 16x16                 25 x 4          100              200
+translational 8x16 (or 8x8: 17)     25 x 2          50               100
+affine 8x8, four per piece          15 x 2          30               240
+==================================  ==============  ===============  ============
+
+Passes follow one another with no idle cycle while the next window is
+resident, so a bi-predicted 16x16 translational block takes 200 cycles and an
+affine one 240, against the limit of 260.
+
+List 0 of a bi-predicted piece is filtered first and its six-column rows of
+``P0`` are written to the list-0 store (two rows per 256-bit word, ping-pong
+between pieces). List 1 is then filtered in the same order, and ``P0`` is read
+back in step with it. The gradients of list 0 are recomputed from the stored
+rows. A uni-predicted piece takes the list-1 path with ``P0 = P1``, and every
+piece passes through the BIO pipeline with ``b`` forced to 0 where BIO does
+not apply, so the latency is one number for every piece type. Output beats go
+through a 32-entry FIFO. The array starts a row that will produce a beat only
+while the FIFO has room for it, so nothing inside the array stalls.
+
+Fixed latency
+~~~~~~~~~~~~~
+
+=================================================  ======
+step                                               cycles
+=================================================  ======
+window rows up to the first block's lower border   12
+macro read, registered at the macro                2
+select and rotate                                  1
+horizontal filter                                  3
+vertical filter                                    3
+transfer to the gradient unit                      1
+gradients                                          1
+products and block sums                            3
+refinement (vx, vy)                                4
+offset and blend                                   3
+output FIFO and port register                      2
+=================================================  ======
+
+The sum, 35, and the RTL's measured value are compared in the integration
+notes. The limit is 60, and the spare cycles are for stages that timing
+closure may add.
+
+Clocks, resets and modes
+------------------------
+
+``mc_clk`` clocks all but the APB register file, which runs on ``pclk``. The
+clocks are asynchronous. ``CTRL`` crosses from ``pclk`` to ``mc_clk`` by a
+request and acknowledge handshake through two-stage synchronizers, with the
+data held while the request is up; the status registers cross the other way
+in the same manner. Each domain's reset state reaches the other through a
+two-stage synchronizer.
+
+Below the reset synchronizers every register resets synchronously, because
+ASAP7's scan flops have no asynchronous reset. Valid and ready outputs are
+ANDed with the synchronizer's output, whose assertion is asynchronous.
+
+In ``shift`` mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run at
+100 MHz. ``scan_en`` drives the test enable of every clock gate and
+``scan_mode`` bypasses the reset synchronizers. The flow swaps flops for
+``SDFH`` cells after the floorplan and stitches eight chains by location after
+global placement: seven on ``mc_clk`` and one on ``pclk``. Synchronizer flops
+stay off the chains.
+
+Floorplan
+---------
+
+The die is 1.2 times as wide as tall. The core area is set from the
+synthesized cell area and the six macros (33.25 x 46.8 um each) for 54%
+utilization. The four window macros stand in two columns that face one channel,
+which holds the read registers and the rotator. The list-0 store macros stand
+on the east side of the filter lanes, pins facing west. Command intake,
+scheduler and registers sit in the north band below the APB and scan pins;
+reference request and row registers sit beside the west pins; blend and output
+registers sit south of the keep-out, next to the east pins. The keep-out at
+the northeast corner holds no cells, macros or pins, and blocks M1 to M5.
+
+The power grid has the platform's M1 and M2 rails, M5 and M6 straps, and M7
+straps that are the block's supply pins for the SoC's M8. M5 straps cross each
+macro to its M4 supply pins. Rails and straps stop at the keep-out, and the M7
+straps end at its south edge.
+
+Sizes and margins are derived in the integration notes from the first
+synthesis.
+
+Internal interfaces
+-------------------
+
+Every unit takes ``clk`` (``mc_clk``), ``rst_n`` (the synchronizer's output,
+used as a synchronous reset) and ``scan_en`` (test enable of its clock gates).
+Input ports are captured into pin registers in every cycle, data without an
+enable, together with a flag that is valid and ready; a ready output is a flop
+that is high only when the beat can be taken. The types are in ``mc_pkg``.
+
+Scheduler to reference windows:
+
+=======================  =====  =====================================================
+signal                   dir    meaning
+=======================  =====  =====================================================
+``row_write_valid``      in     write one window row this cycle (registered)
+``row_write_list``       in     window list
+``row_write_bank``       in     window bank
+``row_write_addr``       in     row address in the macro (6 bits)
+``row_write_data``       in     25 samples (250 bits)
+``pass``                 in     ``pass_t`` of the next read pass
+``pass_valid``           in     all rows of the pass's window are written
+``pass_ready``           out    pass taken by the read sequencer
+``bank_release_valid``   out    a pass with ``release_bank`` has read its last row
+``bank_release_list``    out    list of the released bank
+``bank_release_bank``    out    released bank
+=======================  =====  =====================================================
+
+``pass_t`` fields: ``affine`` (15-row subblock window, 2 strips, rows 0 to 7
+produced) or translational (25 or 17 rows, ``wide`` gives 4 strips else 2,
+``tall`` 25 rows else 17, rows -1 to ``h`` produced); ``list_id`` and ``bank``
+select the window macro and ``base_addr`` its first row; ``frac_x`` and
+``frac_y`` are the phases; ``last_list`` marks the pass whose rows make beats;
+``bipred`` says that the list-0 store holds ``P0`` for this piece (set on both
+passes of a bi-predicted piece); ``release_bank`` marks the last pass that
+reads its bank for this piece; ``bio_on``, ``bgc_on``, ``bgc_idx`` and
+``bgc_shift`` are the refinements that apply; ``tag``, ``piece`` and
+``subblock`` go into the beats; ``piece_last`` marks the last-list pass of the
+piece's last subblock and ``cu_last`` that of the block's last piece.
+
+Reference windows to interpolator: ``row_valid``, ``row_info`` (``row_info_t``)
+and ``taps``, eight 10-bit samples for each of the six filter columns. Filter
+column ``n`` of strip ``s`` takes window samples ``4s + n + t`` (translational)
+or ``4s + n - 1 + t`` (affine), ``t`` from 0 to 7, with 0 outside the row.
+The read sequencer also keeps the output credit count (start at
+``OUTPUT_DEPTH``, one taken for each row of a ``last_list`` pass whose output
+row lies in ``0 .. h-1``, one returned by ``beat_credit``) and raises
+``pred_sched`` when it reads row 0 of a ``last_list`` pass.
+
+Interpolator to gradient and BIO unit: ``row_valid``, ``row_info`` and six
+17-bit predictions, one per filter column, for each output row
+(``out_row`` from -1 to 16 on translational passes and 0 to 7 on affine
+passes).
+
+Blend to the rest: ``beat_credit`` (a beat left the output FIFO),
+``piece_done`` (the last beat of a piece left) and ``busy``.
