@@ -127,6 +127,12 @@ bits        name      meaning
 ``63:47``   zero
 ==========  ========  ============================================================
 
+For a translational piece of ``w`` by ``h`` samples at ``(px, py)`` with the
+list's vector ``(mvx, mvy)``, the request has ``x = px + (mvx >> 4) - 4``,
+``y = py + (mvy >> 4) - 4``, ``rows = h + 9`` and ``width = w + 9``. For an
+affine subblock at ``(sx, sy)`` with its own vector, ``x = sx + (mvx >> 4) - 3``,
+``y = sy + (mvy >> 4) - 3`` and ``rows = width = 15``.
+
 The cache answers every request with exactly ``rows`` rows, in request order,
 row 0 first. Sample ``j`` of a row is at bits ``10j+9:10j``; a row carries
 samples 0 to 24 and the unit ignores samples at or beyond ``width`` and bits
@@ -163,8 +169,11 @@ Fixed latency
 read the window of the last list that the subblock uses (list 1 for a
 bi-predicted block, the only list otherwise). With ``pred_ready`` held high,
 the first beat of that subblock is valid exactly ``LATENCY`` cycles after the
-pulse, for every kind of piece. ``LATENCY`` is 38 and the specification's
-limit is 60. While ``pred_ready`` is low, beats wait and the fixed latency is
+pulse, for every kind of piece: affine subblocks reach their first 4x4 block
+earlier than translational ones, and the unit delays them to
+the same count. ``LATENCY`` is given in the integration notes and the
+specification's limit is 60. With the 32-entry output FIFO the latency stays
+exact up to 56 cycles; a longer pipeline would need a deeper FIFO. While ``pred_ready`` is low, beats wait and the fixed latency is
 not kept.
 
 Throughput
@@ -196,7 +205,9 @@ address     name            access  side         content
 An access to any other address, and a write to a read-only register, ends with
 ``apb_pslverr`` set and has no effect. The registers of the ``mc_clk`` side are
 copies, refreshed through a handshake at least every 32 ``pclk`` cycles, so a
-read can lag the counter by that long.
+read can lag the counter by that long. The copies are cleared while the
+``mc_clk`` domain is in reset and by ``presetn``, and read 0 until the first
+transfer after the reset has arrived.
 
 A change of ``CTRL`` reaches the ``mc_clk`` side through a handshake and
 applies to block commands whose first beat is accepted after it arrives.
@@ -251,7 +262,8 @@ Window requests and rows: rows always belong to the oldest request that has
 not received all its rows. The unit holds at most eight requests in flight.
 
 Two commands never meet on one register or memory word. Each piece's windows
-go to one of two banks (even and odd pieces alternate), and a bank is written
-again only after its windows have been read. ``CTRL`` writes and the replay
+go to one of two banks, chosen by a piece counter that runs across blocks from
+reset (even pieces bank a, odd pieces bank b), and a bank is written again only
+after its windows have been read. ``CTRL`` writes and the replay
 after a reset meet on one handshake: the latest value written wins, and the
 ``mc_clk`` side applies the last transfer it has received.

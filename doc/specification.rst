@@ -51,8 +51,8 @@ list's reference picture, as the cache returns it. Vectors are at 1/16 sample.
 Filter table
 ~~~~~~~~~~~~
 
-``C[f][t]`` for phase ``f`` (0 to 15) and tap ``t`` (0 to 7) is AVS3's 1/16
-sample luma table:
+Affine subblocks use AVS3's 1/16 sample luma table, ``C[f][t]`` for phase
+``f`` (0 to 15) and tap ``t`` (0 to 7):
 
 =====  ===================================
 phase  taps 0 to 7
@@ -73,6 +73,19 @@ phase  taps 0 to 7
 13     0, 1, -4, 13, 60, -8, 3, -1
 14     0, 1, -3, 8, 62, -5, 2, -1
 15     0, 1, -2, 4, 63, -3, 1, 0
+=====  ===================================
+
+Translational subblocks use AVS3's quarter-sample luma table ``Q[f][t]``,
+because AVS3 carries translational vectors at 1/4 sample. The command still
+gives them at 1/16 sample, and the two low bits are not used:
+
+=====  ===================================
+phase  taps 0 to 7
+=====  ===================================
+0      0, 0, 0, 64, 0, 0, 0, 0
+1      -1, 4, -10, 57, 19, -7, 3, -1
+2      -1, 4, -11, 40, 40, -11, 4, -1
+3      -1, 3, -7, 19, 57, -10, 4, -1
 =====  ===================================
 
 Subblock vectors
@@ -97,16 +110,18 @@ Interpolation
 ~~~~~~~~~~~~~
 
 For a subblock of ``w`` by ``h`` samples at ``(px, py)`` with vector
-``(mvx, mvy)``, the phases are ``fx = mvx & 15`` and ``fy = mvy & 15`` and the
-integer offsets ``ix = mvx >> 4`` and ``iy = mvy >> 4``. A prediction sample at
-column ``c`` and row ``r`` of the subblock is::
+``(mvx, mvy)``, the integer offsets are ``ix = mvx >> 4`` and
+``iy = mvy >> 4``. An affine subblock takes the taps ``K = C`` with phases
+``fx = mvx & 15`` and ``fy = mvy & 15``; a translational one takes ``K = Q``
+with ``fx = (mvx & 15) >> 2`` and ``fy = (mvy & 15) >> 2``. A prediction sample
+at column ``c`` and row ``r`` of the subblock is::
 
-  A(c, y) = (sum over t of C[fx][t] * R(px + ix + c - 3 + t, y)) >> 2
-  P(c, r) = (sum over t of C[fy][t] * A(c, py + iy + r - 3 + t)) >> 6
+  A(c, y) = (sum over t of K[fx][t] * R(px + ix + c - 3 + t, y)) >> 2
+  P(c, r) = (sum over t of K[fy][t] * A(c, py + iy + r - 3 + t)) >> 6
 
-``A`` fits 16 bits signed and ``P`` 17 bits signed for every input, because the
-table's positive taps add up to at most 88 and its negative taps to at least
--24. ``P`` carries 14-bit precision: an integer vector gives ``P = 16 * R``.
+``A`` fits 16 bits signed and ``P`` 17 bits signed for every input, because
+the positive taps of either table add up to at most 88 and its negative taps
+to at least -24. ``P`` carries 14-bit precision: an integer vector gives ``P = 16 * R``.
 Translational subblocks with BIO need ``P`` one sample beyond each edge
 (``c`` from -1 to ``w``, ``r`` from -1 to ``h``), and every translational
 subblock is filtered over that border so that all take the same path.
@@ -119,12 +134,21 @@ Uni-prediction
 Bi-prediction
 ~~~~~~~~~~~~~
 
-With ``P0`` and ``P1`` from list 0 and list 1::
+With ``P0`` and ``P1`` from list 0 and list 1, each list is first rounded to
+a sample as for uni-prediction, ``O0 = Clip3(0, 1023, (P0 + 8) >> 4)`` and
+``O1`` likewise. The bi-prediction before BGC is AVS3's rounded average, or
+the BIO result where BIO applies::
 
-  O = Clip3(0, 1023, ((P0 + P1 + b + 16) >> 5) + g)
+  B = (O0 + O1 + 1) >> 1                                 without BIO
+  B = Clip3(0, 1023, (P0 + P1 + b + 16) >> 5)            with BIO
+
+and BGC, where it applies, corrects ``B``::
+
+  O = Clip3(0, 1023, B + g)
 
 ``b`` is the BIO offset and ``g`` the BGC correction, each 0 where it does not
-apply. The rules for which selects apply are in the interface document.
+apply. BGC acts on the BIO result when both apply, as in AVS3. The rules for
+which selects apply are in the interface document.
 
 BIO
 ~~~
@@ -159,7 +183,7 @@ BGC
 
 With ``k = bgc_shift + 1``::
 
-  g = (bgc_idx ? (P0 - P1) : (P1 - P0)) >> (k + 4)
+  g = (bgc_idx ? (O0 - O1) : (O1 - O0)) >> k
 
 AVS3 fixes ``k`` at 3; the command carries it so that the SoC can follow later
 profiles.
