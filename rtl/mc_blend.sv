@@ -29,25 +29,54 @@ module mc_blend
   localparam int BLOCKS = 3;
   localparam int BLOCK_ROWS = 4;
 
-  // rounded sum with the BGC correction folded in, so that O = Clip3(0, 1023, (8 * base + offset) >> 8)
-  logic signed [18:0] sum [LANES];
-  logic signed [17:0] difference [LANES];
-  logic signed [17:0] correction [LANES];
+  // per-list samples, average and BGC correction
+  logic signed [17:0] rounded_p0 [LANES];
+  logic signed [17:0] rounded_p1 [LANES];
+  logic [9:0]         sample_o0 [LANES];
+  logic [9:0]         sample_o1 [LANES];
+  logic [10:0]        average [LANES];
+  logic signed [10:0] difference [LANES];
+  logic signed [9:0]  shifted_difference [LANES];
   logic [LANES-1:0][18:0] entry_base;
+  logic [LANES-1:0][9:0]  entry_correction;
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      sum[i] = 19'($signed(sample_p0[i])) + 19'($signed(sample_p1[i])) + 19'sd16;
-      if (sample_info.pass.bgc_idx) begin
-        difference[i] = 18'($signed(sample_p0[i])) - 18'($signed(sample_p1[i]));
+      rounded_p0[i] = (18'($signed(sample_p0[i])) + 18'sd8) >>> 4;
+      rounded_p1[i] = (18'($signed(sample_p1[i])) + 18'sd8) >>> 4;
+      if (rounded_p0[i] < 18'sd0) begin
+        sample_o0[i] = '0;
+      end else if (rounded_p0[i] > 18'sd1023) begin
+        sample_o0[i] = 10'd1023;
       end else begin
-        difference[i] = 18'($signed(sample_p1[i])) - 18'($signed(sample_p0[i]));
+        sample_o0[i] = rounded_p0[i][9:0];
       end
-      correction[i] = difference[i] >>> (4'(sample_info.pass.bgc_shift) + 4'd5);
-      if (sample_info.pass.bgc_on) begin
-        entry_base[i] = sum[i] + (19'(correction[i]) <<< 5);
+      if (rounded_p1[i] < 18'sd0) begin
+        sample_o1[i] = '0;
+      end else if (rounded_p1[i] > 18'sd1023) begin
+        sample_o1[i] = 10'd1023;
       end else begin
-        entry_base[i] = sum[i];
+        sample_o1[i] = rounded_p1[i][9:0];
+      end
+
+      average[i] = (11'(sample_o0[i]) + 11'(sample_o1[i]) + 11'd1) >> 1;
+      if (sample_info.pass.bgc_idx) begin
+        difference[i] = $signed(11'(sample_o0[i]) - 11'(sample_o1[i]));
+      end else begin
+        difference[i] = $signed(11'(sample_o1[i]) - 11'(sample_o0[i]));
+      end
+      shifted_difference[i] = 10'(difference[i] >>> (3'(sample_info.pass.bgc_shift) + 3'd1));
+
+      // without BIO the flow is 0, so a base of 32 times the average comes out of the final sum unchanged
+      if (sample_info.pass.bio_on) begin
+        entry_base[i] = 19'($signed(sample_p0[i])) + 19'($signed(sample_p1[i])) + 19'sd16;
+      end else begin
+        entry_base[i] = 19'({average[i][9:0], 5'b00000});
+      end
+      if (sample_info.pass.bgc_on) begin
+        entry_correction[i] = shifted_difference[i];
+      end else begin
+        entry_correction[i] = '0;
       end
     end
   end
@@ -74,6 +103,7 @@ module mc_blend
   assign write_row = sample_info.out_row[1:0];
 
   wire [BLOCK_ROWS-1:0][LANES-1:0][18:0] held_base [BLOCKS];
+  wire [BLOCK_ROWS-1:0][LANES-1:0][9:0]  held_correction [BLOCKS];
   wire [BLOCK_ROWS-1:0][LANES-1:0][12:0] held_gx [BLOCKS];
   wire [BLOCK_ROWS-1:0][LANES-1:0][12:0] held_gy [BLOCKS];
   wire [18:0]                            held_fields [BLOCKS];
@@ -82,6 +112,7 @@ module mc_blend
     for (genvar r = 0; r < BLOCK_ROWS; r++) begin : g_row
       logic                  hold_clk;
       logic [LANES-1:0][18:0] base;
+      logic [LANES-1:0][9:0]  correction;
       logic [LANES-1:0][12:0] gx;
       logic [LANES-1:0][12:0] gy;
 
@@ -94,11 +125,13 @@ module mc_blend
 
       always_ff @(posedge hold_clk) begin
         base <= entry_base;
+        correction <= entry_correction;
         gx <= sample_gx_diff;
         gy <= sample_gy_diff;
       end
 
       assign held_base[b][r] = base;
+      assign held_correction[b][r] = correction;
       assign held_gx[b][r] = gx;
       assign held_gy[b][r] = gy;
 
@@ -126,6 +159,7 @@ module mc_blend
   logic [1:0]        current_row;
   logic              emitting;
   logic [BLOCK_ROWS-1:0][LANES-1:0][18:0] read_base;
+  logic [BLOCK_ROWS-1:0][LANES-1:0][9:0]  read_correction;
   logic [BLOCK_ROWS-1:0][LANES-1:0][12:0] read_gx;
   logic [BLOCK_ROWS-1:0][LANES-1:0][12:0] read_gy;
   logic [18:0]                            read_fields;
@@ -141,18 +175,21 @@ module mc_blend
     case (read_block)
       2'd1: begin
         read_base = held_base[1];
+        read_correction = held_correction[1];
         read_gx = held_gx[1];
         read_gy = held_gy[1];
         read_fields = held_fields[1];
       end
       2'd2: begin
         read_base = held_base[2];
+        read_correction = held_correction[2];
         read_gx = held_gx[2];
         read_gy = held_gy[2];
         read_fields = held_fields[2];
       end
       default: begin
         read_base = held_base[0];
+        read_correction = held_correction[0];
         read_gx = held_gx[0];
         read_gy = held_gy[0];
         read_fields = held_fields[0];
@@ -211,16 +248,29 @@ module mc_blend
   logic signed [18:0] offset_x [LANES];
   logic signed [18:0] offset_y [LANES];
   logic signed [18:0] offset_base [LANES];
+  logic [16:0]        offset_corrected_base [LANES];
+  logic [8:0]         offset_low [LANES];
+  logic [9:0]         offset_high [LANES];
+  logic signed [9:0]  emit_correction [LANES];
   logic [18:0]        fields;
   logic               fields_end;
   logic [1:0]         offset_row;
   logic               offset_valid;
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      emit_correction[i] = $signed(read_correction[current_row][i]);
+    end
+  end
 
   always_ff @(posedge offset_clk) begin
     for (int i = 0; i < LANES; i++) begin
       offset_x[i] <= 19'(vx) * 19'($signed(read_gx[current_row][i]));
       offset_y[i] <= 19'(vy) * 19'($signed(read_gy[current_row][i]));
       offset_base[i] <= $signed(read_base[current_row][i]);
+      offset_corrected_base[i] <= read_base[current_row][i][16:0] + {{2{emit_correction[i][9]}}, emit_correction[i], 5'b00000};
+      offset_low[i] <= emit_correction[i] < 10'sd0 ? 9'd0 : emit_correction[i][8:0];
+      offset_high[i] <= emit_correction[i] > 10'sd0 ? 10'd1023 : 10'(11'sd1023 + 11'(emit_correction[i]));
     end
     fields <= read_fields;
     fields_end <= current_row == 2'd3;
@@ -238,6 +288,8 @@ module mc_blend
   // final sum and clip
   logic signed [22:0] total [LANES];
   logic signed [14:0] level [LANES];
+  logic signed [19:0] corrected_total [LANES];
+  logic signed [11:0] corrected_level [LANES];
   logic [LANES-1:0][SAMPLE_BITS-1:0] samples;
   logic [60:0] beat;
 
@@ -245,12 +297,21 @@ module mc_blend
     for (int i = 0; i < LANES; i++) begin
       total[i] = (23'(offset_base[i]) <<< 3) + 23'(offset_x[i]) + 23'(offset_y[i]);
       level[i] = total[i][22:8];
+
+      // B + g is only used when B needs no clip, so its sum is kept to 20 bits and runs beside the one for B
+      corrected_total[i] = (20'(offset_corrected_base[i]) <<< 3) + 20'(offset_x[i]) + 20'(offset_y[i]);
+      corrected_level[i] = corrected_total[i][19:8];
+
       if (level[i] < 15'sd0) begin
-        samples[i] = '0;
+        samples[i] = 10'(offset_low[i]);
       end else if (level[i] > 15'sd1023) begin
+        samples[i] = offset_high[i];
+      end else if (corrected_level[i] < 12'sd0) begin
+        samples[i] = '0;
+      end else if (corrected_level[i] > 12'sd1023) begin
         samples[i] = 10'd1023;
       end else begin
-        samples[i] = level[i][SAMPLE_BITS-1:0];
+        samples[i] = corrected_level[i][SAMPLE_BITS-1:0];
       end
     end
     beat = {fields[18] && fields_end,
