@@ -1,0 +1,145 @@
+# mode and scan setting
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode func
+}
+if {$mode ni {func shift}} {
+  error "banchory_mc.sdc: unknown mode $mode"
+}
+
+# The layout flow sets SCAN_FREE to 1, which leaves scan_en free in func so
+# that repair also sees the shift paths.
+if {[info exists ::SCAN_FREE]} {
+  set scan_free $::SCAN_FREE
+} elseif {[info exists ::env(SCAN_FREE)]} {
+  set scan_free $::env(SCAN_FREE)
+} else {
+  set scan_free 0
+}
+
+# clocks
+if {$mode eq "func"} {
+  set mc_period 888.8
+  set apb_period 5000.0
+} else {
+  set mc_period 10000.0
+  set apb_period 10000.0
+}
+create_clock -name mc_clk -period $mc_period [get_ports mc_clk]
+create_clock -name pclk -period $apb_period [get_ports pclk]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# test pins
+# scan_mode bypasses the reset synchronizers in shift. scan_en is held only in
+# func: a constant 1 on the test enable of an ICG cell disables its rising
+# clock arc in the timer, which would leave every gated register unclocked in
+# shift, so scan_en stays free there and takes the scan budget instead.
+set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_mode]
+if {$mode eq "func" && !$scan_free} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# on-chip variation
+set_timing_derate -cell_delay -net_delay -early 0.95
+set_timing_derate -cell_delay -net_delay -late 1.05
+
+# The window and list-0 store macros have only a typical timing view, so
+# their delays carry 10% in place of 5%.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_64x256]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# port budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set mc_outside [at_mean_arrival mc_clk]
+set apb_outside [at_mean_arrival pclk]
+
+proc port_budget {outside budget inputs outputs {add {}}} {
+  if {[llength $inputs]} {
+    set_input_delay {*}$outside {*}$add -min 0 $inputs
+    set_input_delay {*}$outside {*}$add -max $budget $inputs
+  }
+  if {[llength $outputs]} {
+    set_output_delay {*}$outside {*}$add -min 0 $outputs
+    set_output_delay {*}$outside {*}$add -max $budget $outputs
+  }
+}
+
+if {$mode eq "func"} {
+  set command_budget 444
+  set reference_budget 356
+  set prediction_budget 400
+} else {
+  set command_budget [expr {0.5 * $mc_period}]
+  set reference_budget $command_budget
+  set prediction_budget $command_budget
+}
+set apb_budget [expr {0.5 * $apb_period}]
+set mc_scan_budget [expr {0.5 * $mc_period}]
+set apb_scan_budget [expr {0.5 * $apb_period}]
+
+# command port
+port_budget $mc_outside $command_budget \
+  [get_ports {cmd_valid cmd_data*}] \
+  [get_ports cmd_ready]
+
+# reference request and rows
+port_budget $mc_outside $reference_budget \
+  [get_ports {ref_req_ready ref_row_valid ref_row_data*}] \
+  [get_ports {ref_req_valid ref_req_data* ref_row_ready}]
+
+# prediction port
+port_budget $mc_outside $prediction_budget \
+  [get_ports pred_ready] \
+  [get_ports {pred_valid pred_data* pred_sched}]
+
+# apb
+port_budget $apb_outside $apb_budget \
+  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}] \
+  [get_ports {apb_prdata* apb_pready apb_pslverr}]
+
+# scan chains
+# Chains 0 to 6 shift on mc_clk and chain 7 on pclk.
+port_budget $mc_outside $mc_scan_budget \
+  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}] \
+  [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+port_budget $apb_outside $apb_scan_budget \
+  [get_ports {scan_in[7]}] \
+  [get_ports {scan_out[7]}]
+
+# scan_en reaches the clock gates and scan flops of both domains
+if {$scan_free || $mode eq "shift"} {
+  port_budget $mc_outside $mc_scan_budget [get_ports scan_en] {}
+  port_budget $apb_outside $apb_scan_budget [get_ports scan_en] {} -add_delay
+}
+if {$mode eq "shift"} {
+  port_budget $mc_outside $mc_scan_budget [get_ports scan_mode] {}
+  port_budget $apb_outside $apb_scan_budget [get_ports scan_mode] {} -add_delay
+}
+
+# crossings between mc_clk and pclk
+# The clocks are asynchronous. Every crossing passes a two-stage synchronizer
+# or is data held steady while a synchronized request is up, so the paths are
+# bounded to one mc_clk period and their hold checks are dropped.
+set_max_delay -ignore_clock_latency $mc_period -from [get_clocks pclk] -to [get_clocks mc_clk]
+set_max_delay -ignore_clock_latency $mc_period -from [get_clocks mc_clk] -to [get_clocks pclk]
+# hold is not defined between asynchronous clocks
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks mc_clk]
+set_false_path -hold -from [get_clocks mc_clk] -to [get_clocks pclk]
+
+# asynchronous resets
+# mc_rst_n and presetn are asserted asynchronously and released through the
+# reset synchronizers, or the scan_mode bypass in shift, so they have no input
+# delay. Each is bounded to one period of its own clock, which also covers
+# the gate that holds the valid and ready outputs low.
+set_max_delay -ignore_clock_latency $mc_period -from [get_ports mc_rst_n]
+set_max_delay -ignore_clock_latency $apb_period -from [get_ports presetn]
+# their release is timed by the synchronizer, not by a hold check at the pin
+set_false_path -hold -from [get_ports {mc_rst_n presetn}]
