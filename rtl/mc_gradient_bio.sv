@@ -228,8 +228,9 @@ module mc_gradient_bio
     for (int i = 0; i < LANES; i++) begin
       sample_p0[i] <= mid_p0[i+1];
       sample_p1[i] <= mid_p1[i+1];
-      sample_gx_diff[i] <= 13'(gx0[i] - gx1[i]);
-      sample_gy_diff[i] <= 13'(gy0[i] - gy1[i]);
+      // zero while BIO is off: affine strips have no border row, and the offset multiply must not see it
+      sample_gx_diff[i] <= mid_info.pass.bio_on ? 13'(gx0[i] - gx1[i]) : '0;
+      sample_gy_diff[i] <= mid_info.pass.bio_on ? 13'(gy0[i] - gy1[i]) : '0;
       tx[i] <= gx_sum[i][12:1];
       ty[i] <= gy_sum[i][12:1];
       sample_di[i] <= intensity_diff[i];
