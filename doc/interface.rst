@@ -171,7 +171,7 @@ bi-predicted block, the only list otherwise). With ``pred_ready`` held high,
 the first beat of that subblock is valid exactly ``LATENCY`` cycles after the
 pulse, for every kind of piece: affine subblocks reach their first 4x4 block
 earlier than translational ones, and the unit delays them to
-the same count. ``LATENCY`` is given in the integration notes and the
+the same count. ``LATENCY`` is 33 and the
 specification's limit is 60. With the 32-entry output FIFO the latency stays
 exact up to 56 cycles; a longer pipeline would need a deeper FIFO. While ``pred_ready`` is low, beats wait and the fixed latency is
 not kept.
@@ -181,8 +181,8 @@ Throughput
 
 With the cache returning a row in every cycle and ``pred_ready`` high, a
 stream of bi-predicted 16x16 blocks (translational, with or without BIO or
-BGC) takes at most 204 cycles per block, and of affine 16x16 blocks at most
-244. The specification's limit for any bi-predicted 16x16 block is 260.
+BGC) takes 200 cycles per block, and of affine 16x16 blocks 240. The
+specification's limit for any bi-predicted 16x16 block is 260.
 
 Registers
 ---------

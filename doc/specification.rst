@@ -259,18 +259,15 @@ window rows up to the first block's lower border   12
 macro read, registered at the macro                2
 select and rotate                                  1
 horizontal filter                                  3
-vertical filter                                    3
-transfer to the gradient unit                      1
-gradients                                          1
-products and block sums                            3
-refinement (vx, vy)                                4
-offset and blend                                   3
-output FIFO and port register                      2
+vertical filter                                    2
+gradients, products, block sums, vx and vy,        13
+offset, blend, output FIFO and port register
 =================================================  ======
 
-The sum, 35, and the RTL's measured value are compared in the integration
-notes. The limit is 60, and the spare cycles are for stages that timing
-closure may add.
+The sum is 33 cycles from ``pred_sched`` to the first beat of a
+translational subblock. An affine subblock's first block is complete two rows
+earlier, and the gradient and BIO unit holds it for the difference. The limit
+is 60, and the spare cycles are for stages that timing closure may add.
 
 Clocks, resets and modes
 ------------------------
