@@ -1,0 +1,106 @@
+# physical flow of banchory_mc: make builds every hand-off view from the committed files
+
+TOP := banchory_mc
+THREADS ?= 8
+PLACE_DENSITY ?= 0.62
+SDC ?= constraints/banchory_mc.sdc
+
+export TOP THREADS PLACE_DENSITY
+export BUILD_DIR := $(abspath build)
+export FLOW_DIR := $(abspath flow)
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export SDC_FILE := $(abspath $(SDC))
+export NETLIST := $(BUILD_DIR)/synth/$(TOP).v
+export RTL_FILES := $(abspath rtl/mc_pkg.sv $(filter-out rtl/mc_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+
+include tools/tools.mk
+-include tools/eqcheck.mk
+
+B := $(BUILD_DIR)
+STAMPS := $(B)/stamps
+
+.PHONY: all synth floorplan pdn place legalize cts route finish eco_timing eco_leakage eco views image ci ci-flow signoff clean FORCE
+.DELETE_ON_ERROR:
+
+all: finish eco views image
+
+# content stamps: a stage runs again when the content of an input changes, not its date
+stage_sum = mkdir -p $(STAMPS) && { cat $(1); echo '$(2)'; } | sha256sum > $@.new && \
+  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+COMMON := flow/setup.tcl flow/report.tcl $(SDC) tools/tools.mk
+
+# synthesis
+$(STAMPS)/synth.sum: FORCE
+	@$(call stage_sum,$(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk,)
+$(B)/synth/$(TOP).v: $(STAMPS)/synth.sum
+	mkdir -p $(B)/synth $(B)/logs $(B)/reports
+	$(SYNTHESIZE)
+	grep -A400 '^=== $(TOP) ===' $(B)/logs/synth.log > $(B)/reports/synth.txt
+	grep -E '^ +[A-Za-z0-9_]+_ASAP7_75t_(R|L|SL) ' $@ | \
+	  awk '{ n = $$2; sub(/^\\/, "", n); split(n, part, "."); unit = (n ~ /\./) ? part[1] : "top"; count[unit]++; total++; \
+	    flavor = $$1; sub(/.*_ASAP7_75t_/, "", flavor); vt[flavor]++ } \
+	  END { for (unit in count) printf "%-16s %6d %5.1f%%\n", unit, count[unit], 100 * count[unit] / total; printf "%-16s %6d\n", "total", total; \
+	    for (flavor in vt) printf "vt %-13s %6d %5.1f%%\n", flavor, vt[flavor], 100 * vt[flavor] / total }' | \
+	  sort -k2 -n -r > $(B)/reports/synth_units.txt
+synth: $(B)/synth/$(TOP).v
+
+# layout stages, each from the database of the one before
+define layout_stage
+$(STAMPS)/$(1).sum: $(3) FORCE
+	@$$(call stage_sum,$(COMMON) $(4) $(3),$(PLACE_DENSITY))
+$(B)/$(1)/$(TOP).odb: $(STAMPS)/$(1).sum
+	mkdir -p $(B)/$(1) $(B)/logs
+	INPUT_DB=$(filter %.odb,$(3)) SCAN_FREE=1 $$(call LAYOUT,$(1),$(1))
+$(1): $(B)/$(1)/$(TOP).odb
+endef
+
+$(eval $(call layout_stage,floorplan,,$(NETLIST),flow/floorplan.tcl flow/macros.tcl flow/io.tcl flow/scan_swap.tcl))
+$(eval $(call layout_stage,pdn,,$(B)/floorplan/$(TOP).odb,flow/pdn.tcl))
+$(eval $(call layout_stage,place,,$(B)/pdn/$(TOP).odb,flow/place.tcl flow/scan_stitch.tcl))
+$(eval $(call layout_stage,legalize,,$(B)/place/$(TOP).odb,flow/legalize.tcl))
+$(eval $(call layout_stage,cts,,$(B)/legalize/$(TOP).odb,flow/cts.tcl))
+$(eval $(call layout_stage,route,,$(B)/cts/$(TOP).odb,flow/route.tcl))
+$(eval $(call layout_stage,eco_timing,,$(B)/route/$(TOP).odb,flow/eco_timing.tcl))
+$(eval $(call layout_stage,eco_leakage,,$(B)/eco_timing/$(TOP).odb,flow/eco_leakage.tcl))
+
+# closed design and its leakage ECO, each as DEF, netlist, SPEF, SDC and GDS
+define final_stage
+$(STAMPS)/$(1).sum: $(2) FORCE
+	@$$(call stage_sum,$(COMMON) flow/finish.tcl flow/gds_merge.py $(2),)
+$(B)/$(1)/$(TOP).gds: $(STAMPS)/$(1).sum
+	mkdir -p $(B)/$(1) $(B)/logs
+	INPUT_DB=$(2) OUTPUT_DIR=$(B)/$(1) $$(call LAYOUT,$(1),finish)
+	$$(GDS_MERGE) $(B)/$(1)/$(TOP).def $$@
+endef
+$(eval $(call final_stage,final,$(B)/eco_timing/$(TOP).odb))
+$(eval $(call final_stage,eco,$(B)/eco_leakage/$(TOP).odb))
+finish: $(B)/final/$(TOP).gds
+eco: $(B)/eco/$(TOP).gds
+
+# abstract and timing views of the delivered database, one session a corner
+$(STAMPS)/views.sum: $(B)/eco/$(TOP).gds FORCE
+	@$(call stage_sum,$(COMMON) flow/views.tcl $(B)/eco_leakage/$(TOP).odb,)
+$(B)/views/$(TOP).lef: $(STAMPS)/views.sum
+	mkdir -p $(B)/views
+	grep -v set_driving_cell $(SDC) > $(B)/views/$(TOP)_views.sdc
+	for corner in ss tt ff; do VIEW_CORNER=$$corner $(call TIMING_VIEW,$$corner) || exit 1; done
+views: $(B)/views/$(TOP).lef
+
+$(B)/reports/layout.png: $(B)/eco/$(TOP).gds
+	$(PICTURE)
+image: $(B)/reports/layout.png
+
+# continuous integration runs to global placement only
+ci-flow: place
+
+ci:
+	bash .ci/run
+
+signoff: all
+	$(SIGNOFF) signoff/$(TOP).toml
+	$(SIGNOFF) signoff/$(TOP)_eco.toml
+
+clean:
+	rm -rf $(B)/synth $(B)/floorplan $(B)/pdn $(B)/place $(B)/legalize $(B)/cts $(B)/route \
+	  $(B)/eco_timing $(B)/eco_leakage $(B)/final $(B)/eco $(B)/views $(B)/reports $(B)/logs $(STAMPS)

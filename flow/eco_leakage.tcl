@@ -1,0 +1,166 @@
+set ::env(CORNERS) "ss ff tt"
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/setup.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco_leakage/$top.spef
+read_spef $build/eco_leakage/$top.spef
+read_sdc $::env(SDC_FILE)
+
+proc leakage_mw {} {
+  with_output_to_variable text { report_power -corner tt }
+  regexp -line {^Total\s+\S+\s+\S+\s+(\S+)} $text -> leakage
+  return [expr {$leakage * 1e3}]
+}
+
+# a swap stands if no worst slack falls below zero, or below the closed design's where that misses,
+# and no further endpoint misses setup
+proc slack_figures {} {
+  list [worst_slack -max -corner ss] [worst_slack -min -corner ss] [worst_slack -min -corner ff]
+}
+proc timing_met {} {
+  foreach now [slack_figures] floor $::slack_floor {
+    if {$now < $floor} {
+      return 0
+    }
+  }
+  expr {[sta::endpoint_violation_count max] <= $::setup_misses}
+}
+
+# setup slack of a cell: the worst of its signal pins at the slow corner
+proc cell_slack {inst} {
+  set slack 1e9
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set pin [sta::find_pin [$iterm getName]]
+    set pin_slack [get_property $pin slack_max]
+    if {$pin_slack ne "" && $pin_slack < $slack} {
+      set slack $pin_slack
+    }
+  }
+  return $slack
+}
+
+# logic cells off the clock network that have an RVT twin
+set candidates {}
+set cell_count 0
+set rvt_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isBlock] || [$master isFiller] || [string match TAPCELL* $name]} continue
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> stem flavor]} continue
+  incr cell_count
+  if {$flavor eq "R"} {
+    incr rvt_count
+    continue
+  }
+  set twin [$db findMaster ${stem}R]
+  if {$twin eq "NULL"} continue
+  set clock_cell 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [sta::is_clock [sta::find_pin [$iterm getName]]]} {
+      set clock_cell 1
+    }
+  }
+  if {!$clock_cell} {
+    lappend candidates [list $inst $twin $master]
+  }
+}
+
+set leakage_before [leakage_mw]
+set rvt_before $rvt_count
+set slack_floor [lmap value [slack_figures] { expr {min(0.0, $value)} }]
+set setup_misses [sta::endpoint_violation_count max]
+if {[tcl::mathfunc::min {*}$slack_floor] < 0} {
+  puts "eco_leakage: the closed database misses timing, so swaps are held to its figures $slack_floor"
+}
+
+# endpoints that miss, by check and corner
+proc missed_paths {} {
+  set found {}
+  foreach {delay corner} {max ss min ss min ff} {
+    foreach path_end [find_timing_paths -path_delay $delay -corner $corner -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+      set path [$path_end path]
+      lappend found [list "$delay $corner [get_full_name [$path pin]]" $path]
+    }
+  }
+  return $found
+}
+set missed_before [dict create]
+foreach entry [missed_paths] {
+  dict set missed_before [lindex $entry 0] 1
+}
+
+# swapped cells on the paths that miss, where the closed design met, are taken back
+proc take_back {swapped} {
+  upvar $swapped cells
+  set names {}
+  foreach entry [missed_paths] {
+    lassign $entry key path
+    if {[dict exists $::missed_before $key]} continue
+    foreach pin [$path pins] {
+      lappend names [get_full_name [$pin instance]]
+    }
+  }
+  set taken 0
+  foreach name [lsort -unique $names] {
+    if {[dict exists $cells $name]} {
+      lassign [dict get $cells $name] inst master
+      $inst swapMaster $master
+      dict unset cells $name
+      incr taken
+    }
+  }
+  return $taken
+}
+
+# swap by slack in falling steps, each step checked at both corners
+foreach least_slack {150 100 60 30} {
+  set chosen {}
+  set remaining {}
+  foreach entry $candidates {
+    if {[cell_slack [lindex $entry 0]] >= $least_slack} {
+      lappend chosen $entry
+    } else {
+      lappend remaining $entry
+    }
+  }
+  set swapped [dict create]
+  foreach entry $chosen {
+    lassign $entry inst twin master
+    $inst swapMaster $twin
+    dict set swapped [$inst getName] [list $inst $master]
+  }
+  set rounds 0
+  while {![timing_met] && $rounds < 8} {
+    if {[take_back swapped] == 0} break
+    incr rounds
+  }
+  if {![timing_met]} {
+    foreach {name entry} $swapped {
+      lassign $entry inst master
+      $inst swapMaster $master
+    }
+    set swapped [dict create]
+  }
+  incr rvt_count [dict size $swapped]
+  set candidates $remaining
+  puts "eco_leakage: [dict size $swapped] of [llength $chosen] cells to RVT at $least_slack ps of slack"
+}
+set leakage_after [leakage_mw]
+
+set stage eco_leakage
+source $::env(FLOW_DIR)/report.tcl
+set out [open $report_file a]
+puts $out [format "rvt before %d of %d (%.1f%%), after %d (%.1f%%)" $rvt_before $cell_count \
+  [expr {100.0 * $rvt_before / $cell_count}] $rvt_count [expr {100.0 * $rvt_count / $cell_count}]]
+puts $out [format "leakage tt before %.4f mW, after %.4f mW" $leakage_before $leakage_after]
+close $out
+if {$rvt_count < 0.35 * $cell_count} {
+  puts "eco_leakage: RVT share [expr {100.0 * $rvt_count / $cell_count}]% stays under 35%"
+}
+write_db $build/eco_leakage/$top.odb
+write_def $build/eco_leakage/$top.def
