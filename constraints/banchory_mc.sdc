@@ -115,9 +115,17 @@ port_budget $apb_outside $apb_scan_budget \
   [get_ports {scan_out[7]}]
 
 # scan_en reaches the clock gates and scan flops of both domains
-if {$scan_free || $mode eq "shift"} {
+if {$mode eq "shift"} {
   port_budget $mc_outside $mc_scan_budget [get_ports scan_en] {}
   port_budget $apb_outside $apb_scan_budget [get_ports scan_en] {} -add_delay
+}
+# The layout flow's func view leaves scan_en free only so that the tree is
+# built and the shift paths are repaired; its budget belongs to shift, which
+# is timed on its own. Here it arrives with the clock edge, so the shift
+# budget of 50% does not turn into a func-period crossing bound.
+if {$mode eq "func" && $scan_free} {
+  port_budget $mc_outside 0 [get_ports scan_en] {}
+  port_budget $apb_outside 0 [get_ports scan_en] {} -add_delay
 }
 if {$mode eq "shift"} {
   port_budget $mc_outside $mc_scan_budget [get_ports scan_mode] {}
