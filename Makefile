@@ -19,10 +19,10 @@ include tools/tools.mk
 B := $(BUILD_DIR)
 STAMPS := $(B)/stamps
 
-.PHONY: all synth floorplan pdn place legalize cts route finish eco_timing eco_leakage eco views image ci ci-flow signoff clean FORCE
+.PHONY: all sources synth floorplan pdn place legalize cts route finish eco_timing eco_leakage eco views image ci ci-flow signoff clean FORCE
 .DELETE_ON_ERROR:
 
-all: finish eco views image
+all: finish eco views image sources
 
 # content stamps: a stage runs again when the content of an input changes, not its date
 stage_sum = mkdir -p $(STAMPS) && { cat $(1); echo '$(2)'; } | sha256sum > $@.new && \
@@ -90,6 +90,10 @@ views: $(B)/views/$(TOP).lef
 $(B)/reports/layout.png: $(B)/eco/$(TOP).gds
 	$(PICTURE)
 image: $(B)/reports/layout.png
+
+# the sign-off power sources follow the grid; the committed copy is refreshed when they change
+sources: $(B)/pdn/$(TOP).odb
+	cmp -s $(B)/pdn/power_sources.toml signoff/$(TOP)_sources.toml || cp $(B)/pdn/power_sources.toml signoff/$(TOP)_sources.toml
 
 # continuous integration runs to global placement only
 ci-flow: place

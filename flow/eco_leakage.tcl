@@ -101,8 +101,12 @@ proc take_back {swapped} {
   foreach entry [missed_paths] {
     lassign $entry key path
     if {[dict exists $::missed_before $key]} continue
+    # odb names, which the timer's escaped names do not match
     foreach pin [$path pins] {
-      lappend names [get_full_name [$pin instance]]
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst ne "NULL"} {
+        lappend names [$inst getName]
+      }
     }
   }
   set taken 0

@@ -1,4 +1,4 @@
-include = "signoff/banchory_mc.limits.toml"
+include = ["signoff/banchory_mc.limits.toml", "signoff/banchory_mc_sources.toml"]
 design = "design.json"
 
 [files]
@@ -70,5 +70,3 @@ scheme = "qualified"
 from = ["u_registers.ctrl_hold", "u_registers.u_bridge.status_hold"]
 reason = "held steady from before the request rises until the acknowledge returns; captured only on the synchronized request"
 
-[power]
-mode = "func"
