@@ -119,9 +119,17 @@ module mc_register_bridge (
     end
   end
 
+  // the gate opens for a reset from a register, one cycle into the reset, so that
+  // the asynchronously asserted reset never reaches the gate's latch
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    reset_seen <= !rst_n;
+  end
+
   mc_clock_gate u_hold_gate (
     .clk         (clk),
-    .enable      (status_load | !rst_n),
+    .enable      (status_load | reset_seen),
     .test_enable (scan_en),
     .gated_clk   (hold_clk)
   );

@@ -145,9 +145,17 @@ module mc_registers (
     end
   end
 
+  // the gate opens for a reset from a register, one cycle into the reset, so that
+  // the asynchronously asserted reset never reaches the gate's latch
+  logic reset_seen;
+
+  always_ff @(posedge pclk) begin
+    reset_seen <= !apb_rst_n;
+  end
+
   mc_clock_gate u_status_gate (
     .clk         (pclk),
-    .enable      (status_capture | !mc_alive | !apb_rst_n),
+    .enable      (status_capture | !mc_alive | reset_seen),
     .test_enable (scan_en),
     .gated_clk   (status_clk)
   );
