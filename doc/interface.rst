@@ -100,6 +100,12 @@ than 16 samples, or the kind is 2 or 3. A dropped command still takes two beats.
 The CTU position applies to every block command that follows it, until the
 next header. After reset the CTU position is (0, 0).
 
+Outside a reset, ``cmd_ready`` is high in the cycle after a first beat is
+accepted and low in the two cycles after a second beat, so a CTU header or a
+dropped command offered without gaps takes four cycles. After a block command,
+``cmd_ready`` rises in the cycle after ``ref_req_valid`` rises with that
+block's last window request.
+
 Pieces and subblocks
 --------------------
 
