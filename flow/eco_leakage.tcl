@@ -72,17 +72,19 @@ foreach inst [$block getInsts] {
 
 set leakage_before [leakage_mw]
 set rvt_before $rvt_count
-set slack_floor [lmap value [slack_figures] { expr {min(0.0, $value)} }]
+# swaps keep 10 ps of setup slack, because sign-off extracts the wires afresh
+set setup_keep 10.0
+set slack_floor [lmap value [slack_figures] keep [list $setup_keep 0.0 0.0] { expr {min($keep, $value)} }]
 set setup_misses [sta::endpoint_violation_count max]
 if {[tcl::mathfunc::min {*}$slack_floor] < 0} {
   puts "eco_leakage: the closed database misses timing, so swaps are held to its figures $slack_floor"
 }
 
-# endpoints that miss, by check and corner
+# endpoints under the kept slack, by check and corner
 proc missed_paths {} {
   set found {}
-  foreach {delay corner} {max ss min ss min ff} {
-    foreach path_end [find_timing_paths -path_delay $delay -corner $corner -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+  foreach {delay corner} {max ss min ss min ff} floor $::slack_floor {
+    foreach path_end [find_timing_paths -path_delay $delay -corner $corner -slack_max $floor -group_path_count 100000 -endpoint_path_count 1] {
       set path [$path_end path]
       lappend found [list "$delay $corner [get_full_name [$path pin]]" $path]
     }
