@@ -1,4 +1,4 @@
-# equivalence of the placed netlist against the rtl, and the scan shift simulation, by the installed tools
+# equivalence of the placed netlist against the rtl, the scan shift simulation and the four-state check, by the installed tools
 
 EQCHECK_VERSION := $(shell eqcheck --version 2>/dev/null | head -1)
 POPPY_VERSION := $(shell poppy --version 2>/dev/null | head -1)
@@ -55,3 +55,13 @@ scan-shift: $(PLACED_NETLIST)
 	  $(SCAN_DIR)/*_L.v $(SCAN_DIR)/*_SL.v tb/models/fakeram7_64x256.sv +chains=$(abspath $(SCAN_CHAINS)) \
 	  > $(SCAN_DIR)/scan_shift.log 2>&1; status=$$?; tail -12 $(SCAN_DIR)/scan_shift.log; \
 	  grep -q "scan shift: PASS" $(SCAN_DIR)/scan_shift.log && exit $$status; exit 1
+
+# four-state simulation: no control output unknown after reset
+XCHECK_FILES = $(RTL_FILES) tb/models/fakeram7_64x256.sv tb/models/ICGx1_ASAP7_75t_R.sv \
+  tb/mc_reference_model.sv tb/mc_reference_cache.sv tb/banchory_mc_xcheck_tb.sv
+
+.PHONY: xcheck
+xcheck:
+	mkdir -p $(BUILD_DIR)/xcheck
+	poppy sim --top banchory_mc_xcheck_tb $(XCHECK_FILES) > $(BUILD_DIR)/xcheck/xcheck.log 2>&1; status=$$?; \
+	  tail -4 $(BUILD_DIR)/xcheck/xcheck.log; grep -q "XCHECK PASS" $(BUILD_DIR)/xcheck/xcheck.log && exit $$status; exit 1
