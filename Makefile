@@ -14,12 +14,12 @@ export NETLIST := $(BUILD_DIR)/synth/$(TOP).v
 export RTL_FILES := $(abspath rtl/mc_pkg.sv $(filter-out rtl/mc_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 
 include tools/tools.mk
--include tools/eqcheck.mk
+include tools/checks.mk
 
 B := $(BUILD_DIR)
 STAMPS := $(B)/stamps
 
-.PHONY: all sources synth floorplan pdn place legalize cts route finish eco_timing eco_leakage eco views image ci ci-flow signoff clean FORCE
+.PHONY: all own-checks sources synth floorplan pdn place legalize cts route finish eco_timing eco_leakage eco views image ci ci-flow signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish eco views image sources
@@ -99,11 +99,21 @@ sources: $(B)/pdn/$(TOP).odb
 ci-flow: place
 
 ci:
-	bash .ci/run
+	bash scripts/ci.sh
 
 signoff: all
-	$(SIGNOFF) signoff/$(TOP).toml
-	$(SIGNOFF) signoff/$(TOP)_eco.toml
+	$(SIGNOFF) signoff/$(TOP).toml --out $(B)/signoff/$(TOP)
+	$(SIGNOFF) signoff/$(TOP)_eco.toml --out $(B)/signoff/$(TOP)_eco
+	$(MAKE) own-checks
+
+# the project's own checks of what the sign-off command does not measure, on the delivered netlist
+own-checks: $(B)/eco/$(TOP).gds
+	mkdir -p $(B)/own
+	$(MAKE) xcheck
+	tclsh scripts/vt_share.tcl $(B)/eco/$(TOP).v delivery
+	PLACED_DEF=$(B)/eco/$(TOP).def SYNTH_NETLIST=$(NETLIST) CHAIN_FILE=$(B)/own/scan_chains.txt \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/floorplan_check.tcl
+	$(MAKE) scan-shift PLACED_NETLIST=$(B)/eco/$(TOP).v SCAN_CHAINS=$(B)/own/scan_chains.txt
 
 clean:
 	rm -rf $(B)/synth $(B)/floorplan $(B)/pdn $(B)/place $(B)/legalize $(B)/cts $(B)/route \

@@ -8,14 +8,6 @@ out=build/ci
 rm -rf "$out"
 mkdir -p "$out"
 
-# packages
-missing=()
-for pair in tclsh:tcl make:make patch:patch; do
-  command -v "${pair%%:*}" >/dev/null || missing+=("${pair#*:}")
-done
-if [ ${#missing[@]} -gt 0 ]; then
-  apt-get update -qq && apt-get install -y -qq "${missing[@]}"
-fi
 for tool in signoff openroad; do
   command -v "$tool" >/dev/null || echo "ci: $tool is not installed, so the steps that use it fail"
 done
@@ -55,7 +47,10 @@ step_fails() {
 }
 
 # sources and bench
-step bench signoff run signoff/banchory_mc.toml --only lock,design,bench --out "$out/signoff_bench"
+step bench signoff run signoff/banchory_mc.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$out/signoff_bench"
+
+# no control output unknown after reset, in four-state simulation
+step xcheck make xcheck
 
 # synthesis and the flow through global placement
 step flow make ci-flow THREADS="$THREADS"
