@@ -18,14 +18,19 @@ ci-eqcheck: $(PLACED_NETLIST)
 	  case $$lib in *.gz) gunzip -c $$lib > $(EQ_DIR)/in/lib/$$(basename $$lib .gz) ;; *) cp $$lib $(EQ_DIR)/in/lib/ ;; esac; \
 	done
 	gatesyn ref --top $(TOP) $(foreach lib,$(EQ_LIBS),--lib $(lib)) --blackbox fakeram7_64x256 \
-	  --remove-port scan_out --threads $(THREADS) -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/findings.txt $(RTL_FILES)
+	  --remove-port scan_out --threads $(THREADS) -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/findings.txt \
+	  $(PLATFORM_DIR)/verilog/fakeram7_64x256.sv $(RTL_FILES)
 	perl -0pe 's/,\s*scan_out\s*\)/)/; s/\bscan_out\s*,\s*//; s/output\s*\[7:0\]\s*scan_out;/wire [7:0] scan_out;/' \
 	  $(PLACED_NETLIST) > $(EQ_DIR)/in/net.v
-	if [ -d $(BUILD_DIR)/synth/stages ]; then cp -r $(BUILD_DIR)/synth/stages $(EQ_DIR)/in/stages; fi
-	{ echo "input_paths: [['in/ref.v', 'in/ref.v.boxes'], ['in/net.v', 'in/ref.v.boxes']]"; \
+	if [ -d $(BUILD_DIR)/synth/stages ]; then cp -r $(BUILD_DIR)/synth/stages $(EQ_DIR)/in/stages; \
+	  for stage in $(EQ_DIR)/in/stages/*.v; do sed -e 's/output reg/output/' $(PLATFORM_DIR)/verilog/fakeram7_64x256.sv >> $$stage; done; fi
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: '$(TOP)'"; \
 	  echo "verilog_design2_top: '$(TOP)'"; \
-	  echo "liberty_files: [$$(ls $(EQ_DIR)/in/lib/*.lib | sed 's|$(EQ_DIR)/||' | paste -sd, -)]"; \
+	  echo "liberty_files:"; \
+	  ls $(EQ_DIR)/in/lib/*.lib | sed 's|$(EQ_DIR)/\(.*\)|  - '"'"'\1'"'"'|'; \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
