@@ -45,19 +45,23 @@ module banchory_mc
   // resets
   logic mc_reset_n;
   logic apb_reset_n;
+  logic mc_port_enable;
+  logic apb_port_enable;
 
   mc_reset_sync u_reset_mc (
-    .clk       (mc_clk),
-    .rst_n_in  (mc_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (mc_reset_n)
+    .clk         (mc_clk),
+    .rst_n_in    (mc_rst_n),
+    .scan_mode   (scan_mode),
+    .rst_n_out   (mc_reset_n),
+    .port_enable (mc_port_enable)
   );
 
   mc_reset_sync u_reset_apb (
-    .clk       (pclk),
-    .rst_n_in  (presetn),
-    .scan_mode (scan_mode),
-    .rst_n_out (apb_reset_n)
+    .clk         (pclk),
+    .rst_n_in    (presetn),
+    .scan_mode   (scan_mode),
+    .rst_n_out   (apb_reset_n),
+    .port_enable (apb_port_enable)
   );
 
   // command intake
@@ -208,7 +212,7 @@ module banchory_mc
   );
 
   mc_affine_motion u_affine (
-    .clk       (mc_clk),
+    .clk         (mc_clk),
     .rst_n     (mc_reset_n),
     .scan_en   (scan_en),
     .start     (affine_start),
@@ -335,6 +339,7 @@ module banchory_mc
   mc_registers u_registers (
     .pclk            (pclk),
     .apb_rst_n       (apb_reset_n),
+    .apb_up          (apb_port_enable),
     .apb_psel        (apb_psel),
     .apb_penable     (apb_penable),
     .apb_pwrite      (apb_pwrite),
@@ -356,11 +361,11 @@ module banchory_mc
   );
 
   // valid and ready outputs are forced low while their domain is in reset
-  assign cmd_ready = intake_cmd_ready & mc_reset_n;
-  assign ref_req_valid = scheduler_ref_req_valid & mc_reset_n;
-  assign ref_row_ready = scheduler_ref_row_ready & mc_reset_n;
-  assign pred_valid = blend_pred_valid & mc_reset_n;
-  assign apb_pready = apb_pready_flop & apb_reset_n;
+  assign cmd_ready = intake_cmd_ready & mc_port_enable;
+  assign ref_req_valid = scheduler_ref_req_valid & mc_port_enable;
+  assign ref_row_ready = scheduler_ref_row_ready & mc_port_enable;
+  assign pred_valid = blend_pred_valid & mc_port_enable;
+  assign apb_pready = apb_pready_flop & apb_port_enable;
 
   // chains are stitched in layout
   assign scan_out = 8'd0;

@@ -26,17 +26,9 @@ module mc_affine_motion
   logic [4:0] stage_valid;
   logic       gated_clk;
 
-  // the gate opens for a reset from a register, one cycle into the reset, so that
-  // the asynchronously asserted reset never reaches the gate's latch
-  logic reset_seen;
-
-  always_ff @(posedge clk) begin
-    reset_seen <= !rst_n;
-  end
-
   mc_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (start | (|stage_valid) | reset_seen),
+    .enable      (start | (|stage_valid) | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );

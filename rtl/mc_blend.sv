@@ -346,6 +346,6 @@ module mc_blend
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(sample_valid && !emitting && held_rows == 4'(BLOCKS * BLOCK_ROWS)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(sample_valid && !emitting && held_rows == 4'(BLOCKS * BLOCK_ROWS)));
 
 endmodule

@@ -113,17 +113,9 @@ module mc_command_intake (
   end
 
   // command registers
-  // the gate opens for a reset from a register, one cycle into the reset, so that
-  // the asynchronously asserted reset never reaches the gate's latch
-  logic reset_seen;
-
-  always_ff @(posedge clk) begin
-    reset_seen <= !rst_n;
-  end
-
   mc_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (beat_taken | reset_seen),
+    .enable      (beat_taken | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );

@@ -536,6 +536,6 @@ module mc_gradient_bio
   end
 
   // a translational and an affine release never meet, since blocks complete at least six cycles apart
-  assert property (@(posedge clk) disable iff (!rst_n) !(refine3_valid && !refine3_affine && affine_delay[1]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(refine3_valid && !refine3_affine && affine_delay[1]));
 
 endmodule

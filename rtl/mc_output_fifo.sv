@@ -97,6 +97,6 @@ module mc_output_fifo
   assign pred_data = {4'b0000, port_beat};
 
   // the read sequencer issues a beat-producing row only against a credit, so a write never finds the FIFO full
-  assert property (@(posedge clk) disable iff (!rst_n) !(write_valid && full));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(write_valid && full));
 
 endmodule

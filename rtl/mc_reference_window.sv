@@ -288,10 +288,10 @@ module mc_reference_window
 
 `ifndef SYNTHESIS
   for (genvar m = 0; m < 4; m++) begin : g_check
-    read_write_exclusive: assert property (@(posedge clk) disable iff (!rst_n) !(read_select[m] && write_select[m]));
+    read_write_exclusive: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(read_select[m] && write_select[m]));
   end
 
-  credit_bound: assert property (@(posedge clk) disable iff (!rst_n) credits <= CREDIT_BITS'(OUTPUT_DEPTH));
+  credit_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credits <= CREDIT_BITS'(OUTPUT_DEPTH));
 `endif
 
 endmodule

@@ -2,7 +2,7 @@ module mc_register_bridge (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
-  input  logic        apb_rst_n,
+  input  logic        apb_up,
   input  logic        mc_alive,
   output logic        mc_up,
 
@@ -31,7 +31,7 @@ module mc_register_bridge (
   mc_sync_bit #(.RESET_VALUE(1'b0)) u_apb_alive_sync (
     .clk      (clk),
     .rst_n    (rst_n),
-    .data_in  (apb_rst_n),
+    .data_in  (apb_up),
     .data_out (apb_alive)
   );
 
@@ -119,17 +119,9 @@ module mc_register_bridge (
     end
   end
 
-  // the gate opens for a reset from a register, one cycle into the reset, so that
-  // the asynchronously asserted reset never reaches the gate's latch
-  logic reset_seen;
-
-  always_ff @(posedge clk) begin
-    reset_seen <= !rst_n;
-  end
-
   mc_clock_gate u_hold_gate (
     .clk         (clk),
-    .enable      (status_load | reset_seen),
+    .enable      (status_load | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (hold_clk)
   );

@@ -1,6 +1,7 @@
 module mc_registers (
   input  logic        pclk,
   input  logic        apb_rst_n,
+  input  logic        apb_up,
   input  logic        apb_psel,
   input  logic        apb_penable,
   input  logic        apb_pwrite,
@@ -45,7 +46,7 @@ module mc_registers (
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
-    .apb_rst_n       (apb_rst_n),
+    .apb_up          (apb_up),
     .mc_alive        (mc_alive),
     .mc_up           (mc_up),
     .ctrl_req        (ctrl_req),
@@ -145,17 +146,9 @@ module mc_registers (
     end
   end
 
-  // the gate opens for a reset from a register, one cycle into the reset, so that
-  // the asynchronously asserted reset never reaches the gate's latch
-  logic reset_seen;
-
-  always_ff @(posedge pclk) begin
-    reset_seen <= !apb_rst_n;
-  end
-
   mc_clock_gate u_status_gate (
     .clk         (pclk),
-    .enable      (status_capture | !mc_alive | reset_seen),
+    .enable      (status_capture | !mc_alive | !apb_rst_n),
     .test_enable (scan_en),
     .gated_clk   (status_clk)
   );
