@@ -143,10 +143,10 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks mc_clk]
 set_false_path -hold -from [get_clocks mc_clk] -to [get_clocks pclk]
 
 # asynchronous resets
-# mc_rst_n and presetn are asserted asynchronously and released through the
-# reset synchronizers, or the scan_mode bypass in shift, so they have no input
-# delay. Each is bounded to one period of its own clock, which also covers
-# the gate that holds the valid and ready outputs low.
+# mc_rst_n and presetn may change at any time. They reach only the two-stage
+# reset synchronizers (or the scan_mode bypass in shift) and the gates that
+# hold the valid and ready outputs low, so they have no input delay. Each is
+# bounded to one period of its own clock.
 set_max_delay -ignore_clock_latency $mc_period -from [get_ports mc_rst_n]
 set_max_delay -ignore_clock_latency $apb_period -from [get_ports presetn]
 # their release is timed by the synchronizer, not by a hold check at the pin

@@ -48,7 +48,7 @@ First round
    * - R1-6
      - ``mc_rst_n`` alone desynchronized the streaming ports
      - serious
-     - ``mc_rst_n`` is the pipe's reset; valid and ready forced low by the asynchronously asserted reset
+     - ``mc_rst_n`` is the pipe's reset; valid and ready forced low from the reset pin at once
      - ``test=reset_mc``
    * - R1-7
      - configuration split between domains after a reset of one

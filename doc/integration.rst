@@ -89,7 +89,8 @@ Resets
 Assert ``mc_rst_n`` together with the reset of the command source, the
 reference cache and reconstruction; the interface document's Resets section
 gives the outcome of each reset alone. Hold each reset for at least two
-cycles of its own clock. After either reset, ``cmd_ready`` rises once the
+cycles of its own clock: the logic takes it through a two-stage synchronizer
+on both edges, and only the valid and ready outputs follow the pin at once. After either reset, ``cmd_ready`` rises once the
 ``CTRL`` replay has arrived.
 
 Latency and throughput

@@ -19,7 +19,7 @@ while their domain is in reset.
 port               dir   bits   function
 =================  ====  =====  ======================================================
 ``mc_clk``         in    1      main clock, 1.125 GHz
-``mc_rst_n``       in    1      main reset, active low, asynchronous assertion
+``mc_rst_n``       in    1      main reset, active low, asynchronous
 ``cmd_valid``      in    1      command beat valid
 ``cmd_ready``      out   1      command beat accepted
 ``cmd_data``       in    128    command beat
@@ -34,7 +34,7 @@ port               dir   bits   function
 ``pred_data``      out   64     prediction beat
 ``pred_sched``     out   1      pulse that starts the fixed latency of one subblock
 ``pclk``           in    1      APB clock, 200 MHz, asynchronous to ``mc_clk``
-``presetn``        in    1      APB reset, active low, asynchronous assertion
+``presetn``        in    1      APB reset, active low, asynchronous
 ``apb_psel``       in    1      APB select
 ``apb_penable``    in    1      APB enable
 ``apb_pwrite``     in    1      APB write
@@ -230,9 +230,11 @@ Resets
 ------
 
 ``mc_rst_n`` resets the ``mc_clk`` domain, and ``presetn`` the ``pclk``
-domain. Each is asserted asynchronously and released through a two-stage
-synchronizer in its own domain. While a domain is in reset, its valid and
-ready outputs are low, so no transfer completes on its ports.
+domain. Each pin may change at any time and must stay low for at least two
+cycles of its clock. The logic sees it through a two-stage synchronizer in its
+own domain, on both edges. The valid and ready outputs of a domain drop as soon
+as its pin goes low and rise no earlier than the synchronized reset ends, so
+no transfer completes on its ports while the domain is in reset.
 
 ``mc_rst_n`` is the decoding pipe's reset. The command source, the reference
 cache and reconstruction are reset with it and drop all that is in flight.

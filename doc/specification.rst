@@ -279,9 +279,13 @@ data held while the request is up; the status registers cross the other way
 in the same manner. Each domain's reset state reaches the other through a
 two-stage synchronizer.
 
-Below the reset synchronizers every register resets synchronously, because
-ASAP7's scan flops have no asynchronous reset. Valid and ready outputs are
-ANDed with the synchronizer's output, whose assertion is asynchronous.
+Every register resets synchronously, because ASAP7's scan flops have no
+asynchronous reset. Each reset pin passes a two-stage synchronizer on both
+edges, so no register sees it between clock edges. Valid and ready outputs
+are ANDed with the pin and with the synchronizer's output: they drop at once
+when the pin falls and rise only with the logic. The ``mc_clk`` side learns of
+an APB reset from the same pair, so it holds ``cmd_ready`` low within a few
+cycles of ``presetn`` falling.
 
 In ``shift`` mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run at
 100 MHz. ``scan_en`` drives the test enable of every clock gate and

@@ -33,7 +33,7 @@ reason = "flops become scan flops after the floorplan and are stitched into eigh
 scheme = "reset"
 from = ["mc_rst_n", "presetn"]
 modes = ["func"]
-reason = "asserted asynchronously and released through the two-stage reset synchronizers u_reset_mc and u_reset_apb"
+reason = "both edges pass the two-stage reset synchronizers u_reset_mc and u_reset_apb; the pin also gates the valid and ready outputs and the other domain's view of this one, through its synchronizer"
 
 [[crossing]]
 scheme = "other"
