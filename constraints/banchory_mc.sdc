@@ -145,8 +145,13 @@ set_false_path -hold -from [get_clocks mc_clk] -to [get_clocks pclk]
 # asynchronous resets
 # mc_rst_n and presetn may change at any time. They reach only the two-stage
 # reset synchronizers (or the scan_mode bypass in shift) and the gates that
-# hold the valid and ready outputs low, so they have no input delay. Each is
-# bounded to one period of its own clock.
+# hold the valid and ready outputs low. Each is clocked at the edge of its
+# own clock pin, so that the synchronizer's first stage is a timed endpoint,
+# and is bounded to one period of that clock, the gated ports included. The
+# delay counts from the pin, not from the mean arrival at the registers,
+# because the path to a gated port never passes a register.
+set_input_delay 0 -clock mc_clk [get_ports mc_rst_n]
+set_input_delay 0 -clock pclk [get_ports presetn]
 set_max_delay -ignore_clock_latency $mc_period -from [get_ports mc_rst_n]
 set_max_delay -ignore_clock_latency $apb_period -from [get_ports presetn]
 # their release is timed by the synchronizer, not by a hold check at the pin
