@@ -89,7 +89,9 @@ views: $(B)/views/$(TOP).lef
 
 $(B)/reports/layout.png: $(B)/eco/$(TOP).gds
 	$(PICTURE)
-image: $(B)/reports/layout.png
+$(B)/reports/layout_small.png: $(B)/eco/$(TOP).gds
+	IMAGE_FILE=$@ IMAGE_RESOLUTION=0.6 $(PICTURE)
+image: $(B)/reports/layout.png $(B)/reports/layout_small.png
 
 # the sign-off power sources follow the grid; the committed copy is refreshed when they change
 sources: $(B)/pdn/$(TOP).odb

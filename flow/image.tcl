@@ -9,4 +9,5 @@ set source [expr {[info exists ::env(IMAGE_DEF)] ? $::env(IMAGE_DEF) : "$::env(B
 read_def $source
 set picture [expr {[info exists ::env(IMAGE_FILE)] ? $::env(IMAGE_FILE) : "$::env(BUILD_DIR)/reports/layout.png"}]
 # cells and macros, with the supply straps left out so the placement shows
-save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} $picture
+set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.25}]
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} $picture
