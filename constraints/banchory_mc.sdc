@@ -145,14 +145,18 @@ set_false_path -hold -from [get_clocks mc_clk] -to [get_clocks pclk]
 # asynchronous resets
 # mc_rst_n and presetn may change at any time. They reach only the two-stage
 # reset synchronizers (or the scan_mode bypass in shift) and the gates that
-# hold the valid and ready outputs low. Each is clocked at the edge of its
-# own clock pin, so that the synchronizer's first stage is a timed endpoint,
-# and is bounded to one period of that clock, the gated ports included. The
-# delay counts from the pin, not from the mean arrival at the registers,
-# because the path to a gated port never passes a register.
-set_input_delay 0 -clock mc_clk [get_ports mc_rst_n]
-set_input_delay 0 -clock pclk [get_ports presetn]
+# hold the valid and ready outputs low. Each arrives at the edge of its own
+# clock, so that the synchronizer's first stage is a timed endpoint, and is
+# bounded to one period of that clock.
+port_budget $mc_outside 0 [get_ports mc_rst_n] {}
+port_budget $apb_outside 0 [get_ports presetn] {}
 set_max_delay -ignore_clock_latency $mc_period -from [get_ports mc_rst_n]
 set_max_delay -ignore_clock_latency $apb_period -from [get_ports presetn]
+# The gated valid and ready outputs are a feedthrough from the pin, which
+# starts at the registers' mean clock arrival and then meets the port's own
+# output budget; two periods bound it, so a port closes within two cycles of
+# the pin falling at the latest.
+set mc_gated_ports [get_ports {cmd_ready ref_req_valid ref_row_ready pred_valid}]
+set_max_delay -ignore_clock_latency [expr {2 * $mc_period}] -from [get_ports mc_rst_n] -to $mc_gated_ports
 # their release is timed by the synchronizer, not by a hold check at the pin
 set_false_path -hold -from [get_ports {mc_rst_n presetn}]

@@ -12,20 +12,18 @@ sdc = ["constraints/banchory_mc.sdc"]
 name = "shift"
 sdc = ["constraints/banchory_mc.sdc"]
 
-# the resets are asynchronous and have no budget of their own: they are
-# clocked at the clock pin only so that the synchronizers' first stages are
-# timed, and set_max_delay bounds them to one period
+# the resets are asynchronous and have no budget of their own: they arrive
+# at the clock edge only so that the synchronizers' first stages are timed,
+# and set_max_delay bounds them
 [[timing.port]]
 name = "mc_rst_n"
 input_ns = [0.0, 0.0]
-against = "pin"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "presetn"
 input_ns = [0.0, 0.0]
-against = "pin"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 

@@ -19,8 +19,8 @@ min = 0.0
 figure = "hold_slack_ns"
 min = 0.0
 
-# leakage at TT on the workload must fall below the closed design's, 0.866 mW
+# leakage at TT on the workload must fall below the closed design's, 0.861 mW
 # by the flow's own report of the closed database (build/reports/eco_leakage.txt)
 [[goal]]
 figure = "leakage_power_mw"
-max = 0.866
+max = 0.861
