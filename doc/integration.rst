@@ -32,8 +32,8 @@ Outline and pins
 ----------------
 
 The block is 210.6 um wide and 175.5 um tall (1.2 to 1). The core was sized
-from the first synthesis of the frozen RTL (10,165 um2 of cells and
-9,337 um2 of macros) for 54% utilization, with a margin of four rows on each
+from the synthesis of the delivered RTL (10,110 um2 of cells and
+9,337 um2 of macros, run R05) for 54% utilization, with a margin of four rows on each
 side. The northeast 20 x 20 um holds no cells, macros or pins, and M1 to M5
 are blocked over it; the top level may route M6 and M7 across it.
 

@@ -1,0 +1,71 @@
+Runs
+====
+
+Each row is one layout run of the full design, with the figures of the
+flow's own reports at SS (setup) and FF (hold), and of the whole sign-off
+where one ran. A record of each run that decided something stands beside
+this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - setup WNS
+     - setup TNS
+     - hold WNS (FF)
+     - overflow
+     - DRC
+     - cell area, utilization
+     - record
+   * - R01
+     - 7dff706
+     - clock tree, stopped
+     - -2,122 ps
+     - -30,223 ns
+     - +2.6 ps
+     - 0
+     - not routed
+     - 21,505 um2, 60%
+     - ``R01_first_layout.rst``
+   * - R02
+     - 1fb2bc6
+     - GDS, whole sign-off
+     - +19.2 ps (sign-off +22.6)
+     - 0
+     - +5.6 ps (sign-off +5.3)
+     - 0
+     - 0 router, 0 deck
+     - 21,596 um2, 60%
+     - ``R02_first_closure.rst``
+   * - R03
+     - a180dae
+     - leakage ECO on R02 and R04
+     - +10.3 ps after recovery
+     - 0
+     - +5.3 ps
+     - not rerouted
+     - 0 router
+     - unchanged
+     - ``R03_leakage_recovery.rst``
+   * - R04
+     - 15e799e
+     - GDS, whole sign-off stopped at 45 min
+     - +35.2 ps
+     - 0
+     - +5.4 ps
+     - 0
+     - 0 router
+     - 21,752 um2, 60%
+     - ``R04_reset_entry.rst``
+   * - R05
+     - 65c6a5c
+     - GDS, both whole sign-offs
+     - +24.0 ps (sign-off SETUP_R05)
+     - 0
+     - +6.6 ps (sign-off HOLD_R05)
+     - 0
+     - 0 router, DRC_R05
+     - 21,7xx um2, 60%
+     - ``R05_delivery.rst``
