@@ -299,21 +299,22 @@ Floorplan
 
 The die is 1.2 times as wide as tall. The core area is set from the
 synthesized cell area and the six macros (33.25 x 46.8 um each) for 54%
-utilization. The four window macros stand in two columns that face one channel,
-which holds the read registers and the rotator. The list-0 store macros stand
-on the east side of the filter lanes, pins facing west. Command intake,
-scheduler and registers sit in the north band below the APB and scan pins;
-reference request and row registers sit beside the west pins; blend and output
-registers sit south of the keep-out, next to the east pins. The keep-out at
-the northeast corner holds no cells, macros or pins, and blocks M1 to M5.
+utilization, with four rows of margin on each side. The four window macros
+stand in two columns along the south edge and face a 27 um channel, which
+holds the read registers and the rotator: list 0 flush with the west edge,
+mirrored so that its pins face east, and list 1 across the channel with its
+pins west. The list-0 store macros stand along the south edge east of the
+filter lanes, pins west, 27 um short of the east edge so that the blend and
+output registers can sit between them and the east pins. The west pins lie
+above the window macros, next to the command intake and the request and row
+registers. The logic is placed by the timing-driven placer without fences.
+The keep-out at the northeast corner holds no cells, macros or pins, and
+blocks M1 to M5.
 
-The power grid has the platform's M1 and M2 rails, M5 and M6 straps, and M7
-straps that are the block's supply pins for the SoC's M8. M5 straps cross each
-macro to its M4 supply pins. Rails and straps stop at the keep-out, and the M7
-straps end at its south edge.
-
-Sizes and margins are derived in the integration notes from the first
-synthesis.
+The power grid has the platform's M1 and M2 rails, M5 and M6 straps at a
+5.4 um pitch, and M7 straps at a 10.8 um pitch that are the block's supply
+pins for the SoC's M8. M5 straps cross each macro to its M4 supply pins. Rails
+and straps stop at the keep-out, so the M7 straps end at its south edge.
 
 Internal interfaces
 -------------------
