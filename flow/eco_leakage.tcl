@@ -51,6 +51,9 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
   if {[$master isBlock] || [$master isFiller] || [string match TAPCELL* $name]} continue
+  # hold buffers keep their flavour: they are the weakest drivers, and the
+  # slow corner's slew limit leaves them no room for a slower one
+  if {[string match hold* [$inst getName]]} continue
   if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> stem flavor]} continue
   incr cell_count
   if {$flavor eq "R"} {
@@ -124,6 +127,7 @@ proc take_back {swapped} {
 }
 
 # swap by slack in falling steps, each step checked at both corners
+set all_swapped [dict create]
 foreach least_slack {150 100 60 30} {
   set chosen {}
   set remaining {}
@@ -153,8 +157,41 @@ foreach least_slack {150 100 60 30} {
     set swapped [dict create]
   }
   incr rvt_count [dict size $swapped]
+  set all_swapped [dict merge $all_swapped $swapped]
   set candidates $remaining
   puts "eco_leakage: [dict size $swapped] of [llength $chosen] cells to RVT at $least_slack ps of slack"
+}
+
+# an RVT driver has a slower edge: swapped cells that drive a pin over its
+# slew limit at the slow corner are taken back
+proc slew_drivers {} {
+  with_output_to_variable text { report_check_types -max_slew -corner ss -violators }
+  set names {}
+  foreach line [split $text "\n"] {
+    if {![string match *VIOLATED* $line]} continue
+    set pin [sta::find_pin [lindex $line 0]]
+    if {$pin eq "" || $pin eq "NULL"} continue
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst ne "NULL"} {
+      lappend names [$inst getName]
+    }
+  }
+  return [lsort -unique $names]
+}
+set slew_before [llength [slew_drivers]]
+for {set round 0} {$round < 4} {incr round} {
+  set taken 0
+  foreach name [slew_drivers] {
+    if {[dict exists $all_swapped $name]} {
+      lassign [dict get $all_swapped $name] inst master
+      $inst swapMaster $master
+      dict unset all_swapped $name
+      incr rvt_count -1
+      incr taken
+    }
+  }
+  puts "eco_leakage: $taken swaps taken back for slew"
+  if {$taken == 0} break
 }
 set leakage_after [leakage_mw]
 
