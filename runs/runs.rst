@@ -36,7 +36,7 @@ this table.
      - 0
      - +5.6 ps (sign-off +5.3)
      - 0
-     - 0 router, 0 deck
+     - 0 router, 0 deck beyond the stock markers
      - 21,596 um2, 60%
      - ``R02_first_closure.rst``
    * - R03
@@ -61,11 +61,21 @@ this table.
      - ``R04_reset_entry.rst``
    * - R05
      - 65c6a5c
+     - GDS, both whole sign-offs stopped at 30 min
+     - +24.0 ps
+     - 0
+     - +6.6 ps
+     - 0
+     - 0 router
+     - 21,598 um2, 60%
+     - ``R05_hold_buffer_slew.rst``
+   * - R06
+     - f65792c
      - GDS, both whole sign-offs
-     - +24.0 ps (sign-off SETUP_R05)
+     - +24.0 ps (sign-off SETUP_R06)
      - 0
-     - +6.6 ps (sign-off HOLD_R05)
+     - +6.6 ps (sign-off HOLD_R06)
      - 0
-     - 0 router, DRC_R05
-     - 21,7xx um2, 60%
-     - ``R05_delivery.rst``
+     - 0 router, DRC_R06
+     - 21,598 um2, 60%
+     - ``R06_delivery.rst``
