@@ -65,9 +65,9 @@ Clocks and timing
 
 ``mc_clk`` (888.8 ps) and ``pclk`` (5 ns) are asynchronous. Port budgets count
 from the mean arrival of the clock at the block's registers, which the
-timing views include. In the first closed layout the ``mc_clk`` tree had
-375 to 392 ps of insertion delay and 17 ps of skew, and the ``pclk`` tree 118
-to 122 ps (tree stage of the first full run, recorded in ``runs/``).
+timing views include. In the delivered layout (run R06) the mean arrival of
+``mc_clk`` at its registers is 316 ps at SS, with 40 ps of skew, and that of
+``pclk`` 111 ps.
 
 Every crossing between the two clocks goes through a two-stage synchronizer
 or is held data qualified by one. The constraints bound these paths to one
@@ -108,5 +108,6 @@ Threshold voltages
 
 Cells are drawn from the RVT, LVT and SLVT libraries. SLVT stays below 35% of
 the cells after every stage. The leakage-recovery ECO moves cells with setup
-slack to RVT on the closed database, which also keeps RVT above 35%. The
-shares of the delivered netlist are reported by ``scripts/vt_share.tcl``.
+slack to RVT on the closed database, which also keeps RVT above 35%. In the
+delivered netlist SLVT is 6.0%, LVT 14.6% and RVT 79.4%, as reported by
+``scripts/vt_share.tcl`` (run R06).

@@ -41,6 +41,5 @@ router violations       0           0
 ======================  ==========  ==========
 
 The bench's eleven runs passed on the new reset entry in Verilator and in
-the simulator. On the R05 layout the four-state check, the Vt shares, the
-floorplan and scan check and the scan shift through all eight chains passed
-(``runs/excerpts/own_checks.txt``).
+the simulator. The project's own checks passed on the R05 layout and again
+on R06 (``runs/excerpts/own_checks.txt``).

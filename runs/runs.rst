@@ -71,11 +71,11 @@ this table.
      - ``R05_hold_buffer_slew.rst``
    * - R06
      - f65792c
-     - GDS, both whole sign-offs
-     - +24.0 ps (sign-off SETUP_R06)
+     - GDS, SIGNOFF PASS in both configurations
+     - +24.0 ps (sign-off +29.9; +16.4 after recovery)
      - 0
-     - +6.6 ps (sign-off HOLD_R06)
+     - +6.6 ps (sign-off +6.6)
      - 0
-     - 0 router, DRC_R06
+     - 0 router, 0 deck beyond the stock markers
      - 21,598 um2, 60%
      - ``R06_delivery.rst``
