@@ -47,7 +47,7 @@
   "bench": {
     "top": "banchory_mc_tb",
     "files": [
-      "tb/mc_reference_model.sv",
+      "model/mc_reference_model.sv",
       "tb/mc_reference_cache.sv",
       "tb/banchory_mc_tb.sv"
     ],
@@ -69,7 +69,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "tb/mc_reference_model.sv",
+  "model": "model/mc_reference_model.sv",
   "macros": [
     "fakeram7_64x256"
   ],
