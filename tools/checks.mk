@@ -63,7 +63,7 @@ scan-shift: $(PLACED_NETLIST)
 
 # four-state simulation: no control output unknown after reset
 XCHECK_FILES = $(RTL_FILES) tb/models/fakeram7_64x256.sv tb/models/ICGx1_ASAP7_75t_R.sv \
-  tb/mc_reference_model.sv tb/mc_reference_cache.sv tb/banchory_mc_xcheck_tb.sv
+  model/mc_reference_model.sv tb/mc_reference_cache.sv tb/banchory_mc_xcheck_tb.sv
 
 .PHONY: xcheck
 xcheck:
