@@ -297,9 +297,13 @@ stay off the chains.
 Floorplan
 ---------
 
-The die is 1.2 times as wide as tall. The core area is set from the
-synthesized cell area and the six macros (33.25 x 46.8 um each) for 54%
-utilization, with four rows of margin on each side. The four window macros
+The die is 1.2 times as wide as tall and was fixed at RTL freeze from the
+synthesis of the frozen RTL (run R05). Its 10,110 um2 of cells and the six
+macros (33.25 x 46.8 um each, 9,337 um2) need 36,012 um2 of core at 54%
+utilization. With a margin of four rows (1.08 um) on each side, the height
+comes to 175.2 um and is rounded up to a whole number of row pairs, 175.5 um,
+so the die is 210.6 x 175.5 um, the core 208.44 x 173.34 um (36,131 um2) and
+the starting utilization 53.8%. Later netlists are placed in this outline. The four window macros
 stand in two columns along the south edge and face a 27 um channel, which
 holds the read registers and the rotator: list 0 flush with the west edge,
 mirrored so that its pins face east, and list 1 across the channel with its

@@ -3,7 +3,7 @@ source $::env(FLOW_DIR)/setup.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# core from synthesized cells and macros
+# synthesized cell and macro area
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -15,27 +15,20 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization 0.54
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-
-# die 1.2 times as wide as tall, with a margin of four rows around the core
-set aspect 1.2
+# outline fixed at RTL freeze, from that netlist's 10,110 um2 of cells and the
+# macros at 54%; later netlists are reported against it, not fitted to it
+set die_width 210.6
+set die_height 175.5
 set row_height 0.27
-set site_width 0.054
 set margin [expr {4 * $row_height}]
-set a $aspect
-set b [expr {-2.0 * $margin * ($aspect + 1)}]
-set c [expr {4.0 * $margin * $margin - $core_area}]
-set die_height [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
-set die_height [expr {ceil($die_height / $row_height / 2) * 2 * $row_height}]
-set die_width [expr {ceil($aspect * $die_height / $site_width) * $site_width}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um" \
-  $cell_area $macro_area $die_width $die_height]
+set core_area [expr {($die_width - 2 * $margin) * ($die_height - 2 * $margin)}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um, utilization %.1f%%" \
+  $cell_area $macro_area $die_width $die_height [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 
 # keep-out at the northeast corner of the die
 set keepout_size 20.0

@@ -56,8 +56,6 @@ proc setting_is {pattern value} {
   set found [setting $pattern]
   expr {[llength $found] > 0 && [llength [lsearch -all -not -real $found $value]] == 0}
 }
-check {[setting_is {^\s*set utilization\s+(\S+)} 0.54]} "flow sets the starting utilization to 0.54"
-check {[setting_is {^\s*set aspect\s+(\S+)} 1.2]} "flow sets the aspect ratio to 1.2"
 check {[setting_is {^\s*set keepout_size\s+(\S+)} 20.0]} "flow sets a 20 um keep-out"
 set signal_layers [setting {set_routing_layers.*-signal\s+(M\d+-M\d+)}]
 check {[llength $signal_layers] > 0} "flow sets the signal routing layers ($signal_layers)"
