@@ -6,7 +6,8 @@ written. The first round worked through the original plan (strip pairs, a
 holding store and four lanes). The second round worked through this
 specification, which replaces the strip pairs by six filter columns per strip.
 Each row gives the failing case, its severity, what was done, and the test or
-run that covers it. Bench runs are named by their plusargs (``test=NAME``).
+run that covers it. The first round's rows keep the plan's numbers (DR-1 to
+DR-16). Bench runs are named by their plusargs (``test=NAME``).
 
 First round
 -----------
@@ -20,82 +21,82 @@ First round
      - severity
      - fix or reason
      - covered by
-   * - R1-1
+   * - DR-1
      - strip pairs leave 8 of 16 BIO blocks spanning two pairs
      - serious
      - strips of four lanes plus two guard columns and a 4x4 window, so no block spans strips and no holding store is needed
      - ``test=workload``, ``test=random``
-   * - R1-2
+   * - DR-2
      - a uni-predicted piece had no ``pred_sched`` and no latency start
      - serious
      - latency starts at the first read of the last list the subblock uses
      - ``test=random`` (uni list 0 and list 1)
-   * - R1-3
+   * - DR-3
      - one vertical register per lane mixed two strips; intermediates of a 0/1023 edge overflow 14 bits
      - minor
      - strips are not interleaved; ``A`` is 16 bits and ``P`` 17 bits signed, from the tables' tap sums
      - ``test=edges``
-   * - R1-4
+   * - DR-4
      - latency table short; pieces without BIO had another latency
      - minor
      - one BIO pipeline for every piece, affine delayed to the same count
      - latency check in every run with ``pred_ready`` high
-   * - R1-5
+   * - DR-5
      - a bi-predicted six-parameter command does not fit 256 bits
      - serious
      - CTU header command; block position inside the CTU in units of 8
      - ``test=affine``
-   * - R1-6
+   * - DR-6
      - ``mc_rst_n`` alone desynchronized the streaming ports
      - serious
      - ``mc_rst_n`` is the pipe's reset; valid and ready forced low from the reset pin at once
      - ``test=reset_mc``
-   * - R1-7
+   * - DR-7
      - configuration split between domains after a reset of one
      - serious
      - reset state crosses; mc-side reads return ``apb_pslverr`` in reset; ``CTRL`` replayed and ``cmd_ready`` held low until it arrives
      - ``test=reset_mc``, ``test=reset_apb``
-   * - R1-8
+   * - DR-8
      - a location-stitched chain can start or end inside a synchronizer
      - minor
      - synchronizer flops are kept off the chains and listed
      - crossings in both modes; scan shift simulation
-   * - R1-9
+   * - DR-9
      - BIO or BGC selected where it does not apply had no outcome
      - minor
      - ignored and counted in ``IGNORED``
      - ``test=errors``
-   * - R1-10
+   * - DR-10
      - figures printed in stall and reset runs fail the goals
      - minor
      - figures printed only with ``pred_ready`` high and no reset
      - ``test=stalls`` prints none
-   * - R1-11
+   * - DR-11
      - the window channel could not hold its cells
      - serious
      - a 27 um channel between the window macro columns, with the macros at the south edge
      - placed density map, runs/
-   * - R1-12
+   * - DR-12
      - lanes and BIO region over-full
      - serious
      - no fences; the core is sized for 54% from the first synthesis and the placer spreads the datapath
      - placed density, layout picture
-   * - R1-13
+   * - DR-13
      - locked ``cells`` of 100,000 read as a relaxed target
      - serious
      - not changed: the locked figure is a ceiling; the count is reported per unit at each synthesis
      - cell count per unit in runs/
-   * - R1-14
+   * - DR-14
      - stage budget of 750 ps too high for RVT flops
      - minor
      - 650 ps of logic and wire per stage
      - placed timing at SS
-   * - R1-15
+   * - DR-15
      - M7 supply pins crossed the keep-out
      - minor
      - M7 straps end at the keep-out's south edge
      - floorplan check script
-   * - R1-16
+   * - DR-16
      - only M6 crosses a macro west to east
      - minor
      - the window macros sit at the south edge, so the row bus and the read data reach the channel from the north and nothing needs to cross a macro
