@@ -79,3 +79,6 @@ this table.
      - 0 router, 0 deck beyond the stock markers
      - 21,598 um2, 60%
      - ``R06_delivery.rst``
+
+Synthesis of the array at four and five lanes, which set ``LANES``, is
+recorded in ``lane_count.rst``.
