@@ -19,7 +19,7 @@ include tools/checks.mk
 B := $(BUILD_DIR)
 STAMPS := $(B)/stamps
 
-.PHONY: all own-checks sources synth floorplan pdn place legalize cts route finish eco_timing eco_leakage eco views image ci ci-flow signoff clean FORCE
+.PHONY: all own-checks clock-report clock-report-bad region-density sources synth floorplan pdn place legalize cts route finish eco_timing eco_leakage eco views image ci ci-flow signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish eco views image sources
@@ -116,6 +116,40 @@ own-checks: $(B)/eco/$(TOP).gds
 	PLACED_DEF=$(B)/eco/$(TOP).def SYNTH_NETLIST=$(NETLIST) CHAIN_FILE=$(B)/own/scan_chains.txt \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/floorplan_check.tcl
 	$(MAKE) scan-shift PLACED_NETLIST=$(B)/eco/$(TOP).v SCAN_CHAINS=$(B)/own/scan_chains.txt
+	$(MAKE) clock-report
+	$(MAKE) region-density
+
+# clock insertion delay and skew, and core utilization, of the delivered layout at each corner in a session of its own
+CLOCK_REPORT = PLACED_SPEF=$(B)/eco/$(TOP).spef openroad -no_init -no_splash -threads 4 -exit scripts/clock_report.tcl
+
+clock-report:
+	mkdir -p $(B)/own
+	status=0; for corner in ss ff; do \
+	  CORNER=$$corner PLACED_DEF=$(B)/eco/$(TOP).def REPORT_FILE=$(B)/own/clock_report_$$corner.txt $(CLOCK_REPORT) || status=1; \
+	done; exit $$status
+
+# placed density of each floorplan region, after global placement and at delivery
+region-density: $(B)/eco/$(TOP).gds
+	mkdir -p $(B)/own
+	for stage in place eco; do \
+	  DENSITY_DEF=$(B)/$$stage/$(TOP).def openroad -no_init -no_splash -exit scripts/region_density.tcl \
+	    > $(B)/own/region_density_$$stage.txt 2>&1 || { tail -3 $(B)/own/region_density_$$stage.txt; exit 1; }; \
+	  grep -A7 '^region ' $(B)/own/region_density_$$stage.txt; \
+	done
+
+# the report must fail on a copy of the layout in which the first macro's clock pin is cut
+UNCLOCKED := $(B)/own/unclocked_macro
+
+$(UNCLOCKED)/$(TOP).def: $(B)/eco/$(TOP).def
+	mkdir -p $(@D)
+	awk '$$1 == "-" && $$3 == "fakeram7_64x256" && macro == "" { macro = $$2 } \
+	  macro != "" && (at = index($$0, "( " macro " clk )")) { $$0 = substr($$0, 1, at - 1) substr($$0, at + length(macro) + 8); cut++ } \
+	  { print } END { exit cut != 1 }' $< > $@
+
+clock-report-bad: $(UNCLOCKED)/$(TOP).def
+	if CORNER=ss PLACED_DEF=$< REPORT_FILE=$(UNCLOCKED)/clock_report_ss.txt $(CLOCK_REPORT) > $(UNCLOCKED)/clock_report.log 2>&1; then \
+	  echo "clock report passed a layout with an unclocked macro"; exit 1; fi
+	grep -E '^FAIL .*no clock' $(UNCLOCKED)/clock_report.log
 
 clean:
 	rm -rf $(B)/synth $(B)/floorplan $(B)/pdn $(B)/place $(B)/legalize $(B)/cts $(B)/route \

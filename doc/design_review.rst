@@ -75,12 +75,12 @@ First round
      - the window channel could not hold its cells
      - serious
      - a 27 um channel between the window macro columns, with the macros at the south edge
-     - placed density map, runs/
+     - ``make region-density``: the channel is 53% full after global placement and 56% at delivery
    * - DR-12
      - lanes and BIO region over-full
      - serious
      - no fences; the core is sized for 54% from the first synthesis and the placer spreads the datapath
-     - placed density, layout picture
+     - ``make region-density``: lanes and BIO 50% after global placement and 52% at delivery, no region above 58%; layout picture
    * - DR-13
      - locked ``cells`` of 100,000 read as a relaxed target
      - serious
