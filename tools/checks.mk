@@ -1,4 +1,5 @@
-# equivalence of the placed netlist against the rtl, the scan shift simulation and the four-state check, by the installed tools
+# equivalence of the placed netlist against the rtl, the scan shift simulation, the four-state check and the
+# committed test cases, by the installed tools
 
 EQCHECK_VERSION := $(shell eqcheck --version 2>/dev/null | head -1)
 POPPY_VERSION := $(shell poppy --version 2>/dev/null | head -1)
@@ -70,3 +71,10 @@ xcheck:
 	mkdir -p $(BUILD_DIR)/xcheck
 	poppy sim --top banchory_mc_xcheck_tb $(XCHECK_FILES) > $(BUILD_DIR)/xcheck/xcheck.log 2>&1; status=$$?; \
 	  tail -4 $(BUILD_DIR)/xcheck/xcheck.log; grep -q "XCHECK PASS" $(BUILD_DIR)/xcheck/xcheck.log && exit $$status; exit 1
+
+# committed test cases, written by the reference model; the bench's cases run reads them
+.PHONY: cases
+cases:
+	mkdir -p $(BUILD_DIR)/cases tests/cases
+	poppy sim --top generate_cases model/mc_reference_model.sv tests/generate_cases.sv +directory=tests/cases \
+	  > $(BUILD_DIR)/cases/generate.log 2>&1; status=$$?; tail -3 $(BUILD_DIR)/cases/generate.log; exit $$status
