@@ -52,7 +52,23 @@
       "tb/banchory_mc_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/translational_bio_bgc_commands.hex",
+      "tests/cases/translational_bio_bgc_requests.hex",
+      "tests/cases/translational_bio_bgc_beats.hex",
+      "tests/cases/translational_bio_bgc_summaries.hex",
+      "tests/cases/translational_bio_bgc_picture.hex",
+      "tests/cases/affine_extreme_commands.hex",
+      "tests/cases/affine_extreme_requests.hex",
+      "tests/cases/affine_extreme_beats.hex",
+      "tests/cases/affine_extreme_summaries.hex",
+      "tests/cases/affine_extreme_picture.hex",
+      "tests/cases/uni_edges_commands.hex",
+      "tests/cases/uni_edges_requests.hex",
+      "tests/cases/uni_edges_beats.hex",
+      "tests/cases/uni_edges_summaries.hex",
+      "tests/cases/uni_edges_picture.hex"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -65,7 +81,8 @@
       "+test=errors",
       "+test=registers",
       "+test=reset_mc",
-      "+test=reset_apb"
+      "+test=reset_apb",
+      "+test=cases"
     ]
   },
   "spec": "doc/specification.rst",

@@ -46,6 +46,12 @@ package mc_reference_model;
     logic        piece_last;
     logic        bipred16;
     logic        affine;
+    logic [1:0]  dir;
+    logic [1:0]  affine_kind;
+    logic        bio_on;
+    logic        bgc_on;
+    logic [2:0]  log2w_m3;
+    logic [2:0]  log2h_m3;
   } beat_t;
 
   typedef struct packed {
@@ -112,9 +118,45 @@ package mc_reference_model;
     return result;
   endfunction
 
+  // picture tiles, repeated across the picture, replace the hashed samples of their list and reference index
+  localparam int TILE_SIZE = 64;
+
+  logic [9:0] tile_samples [2][16][TILE_SIZE * TILE_SIZE];
+  bit         tile_loaded [2][16] = '{2{'{16{1'b0}}}};
+
+  function automatic void load_tile(input int list, input int ref_idx, input logic [9:0] samples [TILE_SIZE * TILE_SIZE]);
+    tile_samples[list][ref_idx] = samples;
+    tile_loaded[list][ref_idx] = 1'b1;
+  endfunction
+
+  function automatic void clear_tiles();
+    for (int list = 0; list < 2; list++) begin
+      for (int ref_idx = 0; ref_idx < 16; ref_idx++) begin
+        tile_loaded[list][ref_idx] = 1'b0;
+      end
+    end
+  endfunction
+
+  // committed test cases and the bench's tables for them
+  localparam int CASE_COUNT = 3;
+  localparam int CASE_COMMANDS = 64;
+  localparam int CASE_REQUESTS = 1024;
+  localparam int CASE_BEATS = 4096;
+
+  function automatic string case_name(input int index);
+    case (index)
+      0:       return "translational_bio_bgc";
+      1:       return "affine_extreme";
+      default: return "uni_edges";
+    endcase
+  endfunction
+
   // reference indices 10 to 15 give windows of 0 and 1023 only
   function automatic int sample(input int list, input int ref_idx, input int x, input int y);
     logic [31:0] hash;
+    if (tile_loaded[list][ref_idx]) begin
+      return int'(tile_samples[list][ref_idx][(y & (TILE_SIZE - 1)) * TILE_SIZE + (x & (TILE_SIZE - 1))]);
+    end
     hash = mix(mix(x) ^ (y * 32'h9E37_79B9) ^ (ref_idx << 24) ^ (list << 30));
     case (ref_idx)
       10, 11:  return hash[0] ? 1023 : 0;
@@ -479,6 +521,12 @@ package mc_reference_model;
             beat.piece_last = (k == subblock_count - 1) && (g == group_count - 1) && (r == subblock_height - 1);
             beat.bipred16 = bipred && block_width == 16 && block_height == 16;
             beat.affine = is_affine;
+            beat.dir = command.dir;
+            beat.affine_kind = command.affine;
+            beat.bio_on = bio_on;
+            beat.bgc_on = bgc_on;
+            beat.log2w_m3 = command.log2w_m3;
+            beat.log2h_m3 = command.log2h_m3;
             beats.push_back(beat);
             first_beat_of_block = 1'b0;
           end
