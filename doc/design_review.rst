@@ -5,6 +5,8 @@ The plan was reviewed twice against the statement of work before the RTL was
 written. The first round worked through the original plan (strip pairs, a
 holding store and four lanes). The second round worked through this
 specification, which replaces the strip pairs by six filter columns per strip.
+A third round read the original plan again after the RTL freeze and raised
+three cases on resets and latency; each was run on the frozen design.
 Each row gives the failing case, its severity, what was done, and the test or
 run that covers it. The first round's rows keep the plan's numbers (DR-1 to
 DR-16). Bench runs are named by their plusargs (``test=NAME``).
@@ -40,7 +42,7 @@ First round
      - latency table short; pieces without BIO had another latency
      - minor
      - one BIO pipeline for every piece, affine delayed to the same count
-     - latency check in every run with ``pred_ready`` high
+     - latency check on every subblock; ``test=large`` measures all 17 piece types, widths and heights at 33
    * - DR-5
      - a bi-predicted six-parameter command does not fit 256 bits
      - serious
@@ -138,7 +140,7 @@ Second round
      - an ``mc_rst_n`` pulse of 1 ns can be missed by the ``pclk`` side and ``CTRL`` is never replayed
      - serious
      - the ``mc_clk`` side reports itself up only after the ``pclk`` side has seen it down, so the replay always follows
-     - ``test=reset_mc``
+     - ``test=reset_mc`` (2 ns pulse), ``test=reset_apb`` (two ``pclk`` cycles)
    * - R2-6
      - status copies read stale values after a reset
      - minor
@@ -148,7 +150,7 @@ Second round
      - affine subblocks reach their first block two rows earlier
      - minor
      - the BIO unit delays affine subblocks to the same latency
-     - latency check on every subblock
+     - latency check on every subblock; per-type counts in ``test=large``
    * - R2-8
      - a 32-entry output FIFO keeps the latency exact only up to 56
      - minor
@@ -169,6 +171,34 @@ Second round
      - minor
      - the figure is the interval between blocks in a sustained stream, as the locked goal defines it
      - ``test=workload``
+
+Third round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 20
+
+   * - row
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - R3-1
+     - with ``pred_ready`` held low through a reset, clock gates that follow the pipeline enables give stalled stages no edge, and old beats come out after the reset
+     - serious
+     - already handled: every valid bit is on the free-running clock, and every gated register that has a reset also opens its gate while the reset is asserted
+     - ``test=reset_mc``, stalled-output part
+   * - R3-2
+     - an ``mc_rst_n`` pulse that ends between two ``pclk`` edges is never seen on the ``pclk`` side, so no replay starts and ``cmd_ready`` stays low
+     - serious
+     - already handled: the ``mc_clk`` side holds itself down until the ``pclk`` side has seen it down (as R2-5)
+     - ``test=reset_mc``, 2 ns part; ``test=reset_apb``, two-cycle part
+   * - R3-3
+     - pieces without BIO and single-strip CUs reach their first beat earlier than BIO pieces, and a bench that checks only the largest count passes them
+     - minor
+     - already handled: every piece passes the same BIO pipeline and affine subblocks are held to the same count; the bench requires exactly 33 for every subblock, and the smallest block is 8 wide (two strips)
+     - ``test=large`` latency by type
 
 The BIO arithmetic (4x4 window, filtered border, ``vx`` and ``vy`` limited to
 ±32) is the specification's own shift-based form. It was not compared with

@@ -248,8 +248,13 @@ The ``pclk`` domain keeps running: ``RESETS`` bit 0 reads 1, and reads of
 the settings they were accepted with, and holds ``cmd_ready`` low.
 
 After either reset ends, the ``pclk`` side sends ``CTRL`` through the
-handshake again, and ``cmd_ready`` stays low until that transfer has arrived,
-within 64 ``mc_clk`` cycles and 16 ``pclk`` cycles. An APB access may start in
+handshake again, and ``cmd_ready`` stays low until that transfer has arrived.
+With both clocks at their functional frequencies the transfer arrives within
+64 ``mc_clk`` cycles of the later release, however short the reset was;
+``cmd_ready`` then follows the intake. The ``mc_clk`` side counts itself out
+of reset only after the ``pclk`` side has seen it in reset, so a reset of
+``mc_clk`` alone that ends between two ``pclk`` edges still ends in a replay.
+An APB access may start in
 the first ``pclk`` cycle after ``presetn`` is released, and a command beat may
 be offered in the first ``mc_clk`` cycle after ``mc_rst_n`` is released; the
 beat is accepted once ``cmd_ready`` rises.
