@@ -73,8 +73,10 @@ xcheck:
 	  tail -4 $(BUILD_DIR)/xcheck/xcheck.log; grep -q "XCHECK PASS" $(BUILD_DIR)/xcheck/xcheck.log && exit $$status; exit 1
 
 # committed test cases, written by the reference model; the bench's cases run reads them
+CASES_DIR ?= tests/cases
+
 .PHONY: cases
 cases:
-	mkdir -p $(BUILD_DIR)/cases tests/cases
-	poppy sim --top generate_cases model/mc_reference_model.sv tests/generate_cases.sv +directory=tests/cases \
+	mkdir -p $(BUILD_DIR)/cases $(CASES_DIR)
+	poppy sim --top generate_cases model/mc_reference_model.sv tests/generate_cases.sv +directory=$(CASES_DIR) \
 	  > $(BUILD_DIR)/cases/generate.log 2>&1; status=$$?; tail -3 $(BUILD_DIR)/cases/generate.log; exit $$status
