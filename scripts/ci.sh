@@ -49,6 +49,12 @@ step_fails() {
 # sources and bench
 step bench signoff run signoff/banchory_mc.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$out/signoff_bench"
 
+# committed test cases are what their generator writes
+cases_current() {
+  make cases CASES_DIR="$out/cases" && diff -r tests/cases "$out/cases"
+}
+step cases cases_current
+
 # no control output unknown after reset, in four-state simulation
 step xcheck make xcheck
 
