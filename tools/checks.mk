@@ -11,9 +11,9 @@ SCAN_CHAINS ?= $(BUILD_DIR)/ci/scan_chains.txt
 EQ_DIR = $(realpath $(BUILD_DIR))/eqcheck
 EQ_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,$(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib.gz))) $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
 
-.PHONY: ci-eqcheck scan-shift
+.PHONY: ci-equivalence scan-shift
 
-ci-eqcheck: $(PLACED_NETLIST)
+ci-equivalence: $(PLACED_NETLIST)
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in/lib
 	for lib in $(EQ_LIBS); do \
 	  case $$lib in *.gz) gunzip -c $$lib > $(EQ_DIR)/in/lib/$$(basename $$lib .gz) ;; *) cp $$lib $(EQ_DIR)/in/lib/ ;; esac; \
