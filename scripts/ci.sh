@@ -66,7 +66,7 @@ placed_def=build/place/banchory_mc.def
 placed_netlist=build/place/banchory_mc.v
 
 # placed netlist against the rtl
-step equivalence make ci-eqcheck THREADS="$THREADS"
+step equivalence make ci-equivalence THREADS="$THREADS"
 
 # constraints and taps on the placed design
 step early signoff run signoff/banchory_mc.toml --early "$placed_def" --out "$out/signoff_early"
