@@ -63,7 +63,8 @@ scan-shift: $(PLACED_NETLIST)
 	  grep -q "scan shift: PASS" $(SCAN_DIR)/scan_shift.log && exit $$status; exit 1
 
 # four-state simulation: no control output unknown after reset
-XCHECK_FILES = $(RTL_FILES) tb/models/fakeram7_64x256.sv tb/models/ICGx1_ASAP7_75t_R.sv \
+XCHECK_RTL ?= $(RTL_FILES)
+XCHECK_FILES = $(XCHECK_RTL) tb/models/fakeram7_64x256.sv tb/models/ICGx1_ASAP7_75t_R.sv \
   model/mc_reference_model.sv tb/mc_reference_cache.sv tb/banchory_mc_xcheck_tb.sv
 
 .PHONY: xcheck
