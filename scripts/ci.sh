@@ -57,6 +57,10 @@ step cases cases_current
 
 # no control output unknown after reset, in four-state simulation
 step xcheck make xcheck
+mkdir -p "$out/bad_rtl"
+sed "0,/write_pointer <= '0;/{/write_pointer <= '0;/d}" rtl/mc_output_fifo.sv >"$out/bad_rtl/mc_output_fifo.sv"
+bad_rtl="rtl/mc_pkg.sv $(ls rtl/*.sv | grep -v -e mc_pkg.sv -e mc_output_fifo.sv | tr '\n' ' ') $out/bad_rtl/mc_output_fifo.sv"
+step_fails xcheck_bad_input make xcheck XCHECK_RTL="$bad_rtl"
 
 # synthesis and the flow through global placement
 step flow make ci-flow THREADS="$THREADS"
