@@ -79,6 +79,16 @@ this table.
      - 0 router, 0 deck beyond the stock markers
      - 21,598 um2, 60%
      - ``R06_delivery.rst``
+   * - R07
+     - 069fbb6
+     - R06 layout rebuilt unchanged, SIGNOFF PASS in both configurations
+     - sign-off +29.9 ps; +16.4 ps after recovery
+     - 0
+     - +6.6 ps (sign-off)
+     - 0
+     - 0 router, 0 deck beyond the stock markers
+     - 21,598 um2, 60%
+     - ``R07_extended_bench.rst``
 
 Synthesis of the array at four and five lanes, which set ``LANES``, is
 recorded in ``lane_count.rst``.
