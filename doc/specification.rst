@@ -375,3 +375,39 @@ passes).
 
 Blend to the rest: ``beat_credit`` (a beat left the output FIFO),
 ``piece_done`` (the last beat of a piece left) and ``busy``.
+
+Verification
+------------
+
+The top-level testbench drives the ports with the command source, a model of
+the reference cache and a reconstruction sink, and compares every request and
+beat with the reference model. Each run is named by its plusargs.
+
+=====================  ==================================================================
+run                    content
+=====================  ==================================================================
+``test=workload``      sustained mix of BIO, BGC, affine, uni-predicted and plain 16x16
+                       blocks with ``pred_ready`` high; measures the block interval and
+                       gives the activity for power
+``test=random``        random commands and CTU headers (seeds 1 and 2)
+``test=large``         every piece type, width and height, whose latency must equal 33;
+                       then 128-sample CUs at the picture's far corner
+``test=affine``        four- and six-parameter blocks with extreme vectors
+``test=edges``         reference pictures of only 0 and 1023 samples (random, checkered,
+                       striped), every phase, both lists
+``test=stalls``        gaps in the rows, stalled requests and ``pred_ready`` low 20% of
+                       cycles (seed 3)
+``test=errors``        malformed commands and selects that do not apply
+``test=registers``     every register over APB, and each ``CTRL`` setting applied to the
+                       commands that follow it
+``test=reset_mc``      ``mc_rst_n`` alone in mid-command, mid-window and mid-beat, with
+                       the output stalled through the reset, and a 2 ns pulse
+``test=reset_apb``     ``presetn`` alone in mid-traffic, during a ``CTRL`` transfer and
+                       for exactly two ``pclk`` cycles
+``test=cases``         the committed test cases, compared with their stored beats
+=====================  ==================================================================
+
+The latency figure is printed only by runs with ``pred_ready`` high and no
+reset, and the block interval only by the workload. The committed test cases
+in ``tests/cases/`` are written by ``tests/generate_cases.sv`` from the
+reference model.
