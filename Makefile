@@ -60,7 +60,7 @@ $(eval $(call layout_stage,pdn,,$(B)/floorplan/$(TOP).odb,flow/pdn.tcl))
 $(eval $(call layout_stage,place,,$(B)/pdn/$(TOP).odb,flow/place.tcl flow/scan_stitch.tcl))
 $(eval $(call layout_stage,legalize,,$(B)/place/$(TOP).odb,flow/legalize.tcl))
 $(eval $(call layout_stage,cts,,$(B)/legalize/$(TOP).odb,flow/cts.tcl))
-$(eval $(call layout_stage,route,,$(B)/cts/$(TOP).odb,flow/route.tcl))
+$(eval $(call layout_stage,route,,$(B)/cts/$(TOP).odb,flow/route.tcl flow/decap.tcl))
 $(eval $(call layout_stage,eco_timing,,$(B)/route/$(TOP).odb,flow/eco_timing.tcl))
 $(eval $(call layout_stage,eco_leakage,,$(B)/eco_timing/$(TOP).odb,flow/eco_leakage.tcl))
 

@@ -21,7 +21,12 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-remove_fillers
+# plain fill leaves, and the decoupling cells stay where they are
+foreach inst [$block getInsts] {
+  if {[string match FILLER* [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
 global_route -start_incremental
 repair_design -slew_margin 25 -cap_margin 10
 if {$misses} {

@@ -12,8 +12,10 @@ detailed_placement
 check_placement
 global_route -end_incremental
 
+# decoupling cells go in before detailed routing, which then routes around them
+source $::env(FLOW_DIR)/decap.tcl
+
 # detailed route and antennas, then plain fill in every row
-# Decap cells are left out because, placed after routing, they can break spacing to wires.
 detailed_route -output_drc $build/route/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
 check_antennas -report_file $build/route/antenna.rpt
 filler_placement {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
