@@ -19,10 +19,10 @@ include tools/checks.mk
 B := $(BUILD_DIR)
 STAMPS := $(B)/stamps
 
-.PHONY: all own-checks clock-report clock-report-bad region-density sources synth floorplan pdn place legalize cts route finish eco_timing eco_leakage eco views image ci ci-flow signoff clean FORCE
+.PHONY: all own-checks clock-report clock-report-bad region-density sources generated synth floorplan pdn place legalize cts route finish eco_timing eco_leakage eco views image ci ci-flow signoff clean FORCE
 .DELETE_ON_ERROR:
 
-all: finish eco views image sources
+all: finish eco views image sources generated
 
 # content stamps: a stage runs again when the content of an input changes, not its date
 stage_sum = mkdir -p $(STAMPS) && { cat $(1); echo '$(2)'; } | sha256sum > $@.new && \
@@ -96,6 +96,10 @@ image: $(B)/reports/layout.png $(B)/reports/layout_small.png
 # the sign-off power sources follow the grid; the committed copy is refreshed when they change
 sources: $(B)/pdn/$(TOP).odb
 	cmp -s $(B)/pdn/power_sources.toml signoff/$(TOP)_sources.toml || cp $(B)/pdn/power_sources.toml signoff/$(TOP)_sources.toml
+
+# generated files that sign-off compares with their committed copies
+generated: $(B)/pdn/$(TOP).odb
+	$(MAKE) cases CASES_DIR=$(B)/cases
 
 # continuous integration runs to global placement only
 ci-flow: place

@@ -49,12 +49,6 @@ step_fails() {
 # sources and bench
 step bench signoff run signoff/banchory_mc.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$out/signoff_bench"
 
-# committed test cases are what their generator writes
-cases_current() {
-  make cases CASES_DIR="$out/cases" && diff -r tests/cases "$out/cases"
-}
-step cases cases_current
-
 # no control output unknown after reset, in four-state simulation
 step xcheck make xcheck
 mkdir -p "$out/bad_rtl"
@@ -64,6 +58,10 @@ step_fails xcheck_bad_input make xcheck XCHECK_RTL="$bad_rtl"
 
 # synthesis and the flow through global placement
 step flow make ci-flow THREADS="$THREADS"
+
+# generated files against their committed copies: test cases and power sources
+step generated make generated THREADS="$THREADS"
+step rebuilt signoff run signoff/banchory_mc.toml --only rebuilt --out "$out/signoff_rebuilt"
 
 synth=build/synth/banchory_mc.v
 placed_def=build/place/banchory_mc.def
