@@ -279,9 +279,15 @@ data held while the request is up; the status registers cross the other way
 in the same manner. Each domain's reset state reaches the other through a
 two-stage synchronizer.
 
-Every register resets synchronously, because ASAP7's scan flops have no
-asynchronous reset. Each reset pin passes a two-stage synchronizer on both
-edges, so no register sees it between clock edges. Valid and ready outputs
+Control registers reset synchronously to their domain's synchronized reset,
+because ASAP7's scan flops have no asynchronous reset. These are the valid
+and ready flags, state machines, counters, pointers, credits and bank states,
+the ``CTRL`` and status registers, and the handshake flops. Datapath
+registers (samples, filter products and sums, gradients, FIFO and store data,
+and the pin registers of data inputs) have no reset, because a valid flag
+that does reset qualifies every value they hold. Each reset pin passes a
+two-stage synchronizer on both edges, so no register sees it between clock
+edges. Valid and ready outputs
 are ANDed with the pin and with the synchronizer's output: they drop at once
 when the pin falls and rise only with the logic. The ``mc_clk`` side learns of
 an APB reset from the same pair, so it holds ``cmd_ready`` low within a few
@@ -293,6 +299,46 @@ In ``shift`` mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run at
 ``SDFH`` cells after the floorplan and stitches eight chains by location after
 global placement: seven on ``mc_clk`` and one on ``pclk``. Synchronizer flops
 stay off the chains.
+
+Clock tree
+~~~~~~~~~~
+
+The register tree of each clock is built by the tree builder from LVT
+``BUFx12`` buffers with a skew bound of 25 ps, with clock wires estimated on
+M5. The six macros are kept out of it and clocked by design, because a macro
+read or write path takes the whole difference between the macro's clock and
+the registers' clock.
+
+A macro group's clock arrival, as an offset ``d`` from the registers' mean
+arrival at SS, moves four margins: write setup at SS grows by ``d``, read
+setup at SS falls by ``d``, and at FF, where arrivals are 0.59 of those at SS,
+write hold falls and read hold grows by 0.59 ``d``. The macro inputs need
+50 ps of hold at every corner. The offsets were derived from the routed paths
+of run R07, whose macros hung on the nearest leaf buffer, as the point that
+maximizes the least of write setup, write hold and read hold. Read setup
+(420 ps or more) never binds.
+
+=========================  ==============  ===============  ===============  ===============
+group, R07 figure (ps)     arrival at SS   write setup SS   write hold FF    read hold FF
+=========================  ==============  ===============  ===============  ===============
+window macros (four)       238 to 349      197              14               119
+list-0 stores (two)        209 to 240      158              52               126
+=========================  ==============  ===============  ===============  ===============
+
+With the register mean at 314 ps, the window group's optimum is 222 ps,
+where write hold and read hold both have 84 ps and write setup 176 ps. Its
+target is set at -95 ps from the mean. The stores' optimum is 155 ps, with
+about 91 ps on all three margins, but the tree reaches the stores' corner no
+earlier than about 140 ps before the mean (two buffers after its second
+level). Their target is -135 ps, where the least margin is write hold at
+about 78 ps, and hold repair can add to it.
+
+Each group has a trunk buffer at the centre of its clock pins, which drives
+a buffer beside each macro's clock pin, so that the wires into the 25 fF
+pins stay under 2 um. The clock tree script finds the macros by query,
+measures the arrival at every net of the built tree, connects the trunk to
+the nets nearest the target in turn and keeps the one whose macro arrivals
+come closest. It stops if a group misses its target by more than 25 ps.
 
 Floorplan
 ---------
@@ -319,6 +365,22 @@ The power grid has the platform's M1 and M2 rails, M5 and M6 straps at a
 5.4 um pitch, and M7 straps at a 10.8 um pitch that are the block's supply
 pins for the SoC's M8. M5 straps cross each macro to its M4 supply pins. Rails
 and straps stop at the keep-out, so the M7 straps end at its south edge.
+Sign-off checks the static drop at the workload's average power. Dynamic
+drop is not measured by sign-off or by the flow.
+
+Decoupling cells (RVT ``DECAPx1`` to ``DECAPx10``) are placed before detailed
+routing, in two places where the supply current changes fastest. Up to two
+``DECAPx10`` widths (2.4 um) of free sites on either side of every clock
+buffer and clock gate are filled, because these cells switch their full load
+on every edge. In every 10.8 um bin whose standard-cell area is at least 60%
+filter lane and BIO logic, half of each free row segment is filled, kept two
+sites clear of the cells on either side. The rest of the free sites take plain
+fill and stay open for the timing ECO. A cell's capacitance is estimated
+from its fins at the 0.103 fF a fin of ``INVx1``'s input (6.2 fF for
+``DECAPx10``). The kit's timing and power views do not include these cells, so
+their leakage (gate leakage only, since no channel joins the rails) is not
+counted in any power figure. The figures of the delivered layout are in the
+run record of the run that introduced them (run R08).
 
 Internal interfaces
 -------------------

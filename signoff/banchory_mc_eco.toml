@@ -19,8 +19,8 @@ min = 0.0
 figure = "hold_slack_ns"
 min = 0.0
 
-# leakage at TT on the workload must fall below the closed design's, 0.861 mW
-# by the flow's own report of the closed database (build/reports/eco_leakage.txt)
+# leakage at TT on the workload's activity must fall below the closed design's,
+# 0.870 mW by sign-off's power check of the closed database (run R08)
 [[goal]]
 figure = "leakage_power_mw"
-max = 0.861
+max = 0.870
