@@ -67,8 +67,10 @@ synth=build/synth/banchory_mc.v
 placed_def=build/place/banchory_mc.def
 placed_netlist=build/place/banchory_mc.v
 
-# placed netlist against the rtl
+# placed netlist against the rtl, and the synthesized netlist, which sign-off
+# proves equal to the final one
 step equivalence make ci-equivalence THREADS="$THREADS"
+step equivalence_synth make ci-equivalence THREADS="$THREADS" PLACED_NETLIST="$synth"
 
 # constraints and taps on the placed design
 step early signoff run signoff/banchory_mc.toml --early "$placed_def" --out "$out/signoff_early"
