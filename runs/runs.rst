@@ -90,5 +90,16 @@ this table.
      - 21,598 um2, 60%
      - ``R07_extended_bench.rst``
 
+   * - R08
+     - 616a85c
+     - GDS, SIGNOFF PASS in both configurations
+     - +27.5 ps (sign-off +34.6; +14.9 after recovery)
+     - 0
+     - +6.1 ps (sign-off +6.0)
+     - 0
+     - 0 router, 0 deck beyond the stock markers
+     - 21,606 um2, 60%
+     - ``R08_macro_clocks.rst``
+
 Synthesis of the array at four and five lanes, which set ``LANES``, is
 recorded in ``lane_count.rst``.
