@@ -19,7 +19,7 @@ include tools/checks.mk
 B := $(BUILD_DIR)
 STAMPS := $(B)/stamps
 
-.PHONY: all own-checks clock-report clock-report-bad region-density sources generated synth floorplan pdn place legalize cts route finish eco_timing eco_leakage eco views image ci ci-flow signoff clean FORCE
+.PHONY: all own-checks clock-report clock-report-bad region-density sources generated synth floorplan pdn place legalize cts route finish eco_timing eco_leakage eco views abstract-report abstract-report-bad sdc-view-check sdc-view-check-bad image ci ci-flow signoff signoff-closed signoff-eco clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish eco views image sources generated
@@ -78,14 +78,68 @@ $(eval $(call final_stage,eco,$(B)/eco_leakage/$(TOP).odb))
 finish: $(B)/final/$(TOP).gds
 eco: $(B)/eco/$(TOP).gds
 
-# abstract and timing views of the delivered database, one session a corner
+# views of the delivered database: timing, abstract and scan chains, then the constraints of each mode,
+# one session a corner
+VIEW_CORNERS := ss tt ff
+VIEW_MODES := func shift
+
 $(STAMPS)/views.sum: $(B)/eco/$(TOP).gds FORCE
-	@$(call stage_sum,$(COMMON) flow/views.tcl $(B)/eco_leakage/$(TOP).odb,)
+	@$(call stage_sum,$(COMMON) flow/views.tcl flow/abstract.tcl flow/scan_view.tcl flow/views_sdc.tcl $(B)/eco_leakage/$(TOP).odb,)
 $(B)/views/$(TOP).lef: $(STAMPS)/views.sum
 	mkdir -p $(B)/views
 	grep -v set_driving_cell $(SDC) > $(B)/views/$(TOP)_views.sdc
-	for corner in ss tt ff; do VIEW_CORNER=$$corner $(call TIMING_VIEW,$$corner) || exit 1; done
+	for corner in $(VIEW_CORNERS); do VIEW_CORNER=$$corner $(call TIMING_VIEW,$$corner) || exit 1; done
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner VIEW_MODE=$$mode $(call TIMING_VIEW,$${mode}_$$corner) || exit 1; done; done
 views: $(B)/views/$(TOP).lef
+
+# the abstract's keep-out against the layout's own shapes there; the check must fail on an abstract
+# that obstructs every used layer over the whole block
+ABSTRACT_REPORT = PLACED_DEF=$(B)/eco/$(TOP).def openroad -no_init -no_splash -threads $(THREADS) -exit scripts/abstract_report.tcl
+BLOATED := $(B)/own/bloated_abstract
+
+abstract-report: $(B)/views/$(TOP).lef
+	mkdir -p $(B)/own
+	ABSTRACT_LEF=$< REPORT_FILE=$(B)/own/abstract_report.txt $(ABSTRACT_REPORT)
+
+$(BLOATED)/$(TOP).lef: $(B)/views/$(TOP).lef
+	mkdir -p $(@D)
+	awk '/^  SIZE / { width = $$2; height = $$4 } /^  OBS$$/ { obs = 1 } obs && /^ *RECT / { next } { print } \
+	  obs && /^ *LAYER / { print "     RECT  0 0 " width " " height " ;" } /^  END$$/ { obs = 0 }' $< > $@
+
+abstract-report-bad: $(BLOATED)/$(TOP).lef
+	if ABSTRACT_LEF=$< REPORT_FILE=$(BLOATED)/abstract_report.txt $(ABSTRACT_REPORT) > $(BLOATED)/abstract_report.log 2>&1; then \
+	  echo "abstract report passed an abstract that obstructs the keep-out"; exit 1; fi
+	grep -E '^FAIL' $(BLOATED)/abstract_report.log
+
+# each delivered constraints file against the project's constraints, worst slack by port group, in fresh
+# sessions; the check must fail on the fast corner's file timed at the slow corner
+SDC_VIEW_CHECK = PLACED_DEF=$(B)/eco/$(TOP).def PLACED_SPEF=$(B)/eco/$(TOP).spef \
+  openroad -no_init -no_splash -threads 2 -exit scripts/sdc_view_check.tcl
+SDC_CHECK_DIR := $(B)/own/sdc_views
+
+sdc-view-check: $(B)/views/$(TOP).lef
+	mkdir -p $(SDC_CHECK_DIR)
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  { run=$(SDC_CHECK_DIR)/$${mode}_$$corner; \
+	    MODE=$$mode CORNER=$$corner SDC_FILE=$(SDC_FILE) SLACK_FILE=$$run.original.txt $(SDC_VIEW_CHECK) > $$run.original.log 2>&1 && \
+	    MODE=$$mode CORNER=$$corner SDC_FILE=$(B)/views/$(TOP)_$${mode}_$$corner.sdc SLACK_FILE=$$run.view.txt \
+	      REFERENCE=$$run.original.txt $(SDC_VIEW_CHECK) > $$run.view.log 2>&1; echo $$? > $$run.status; } & \
+	done; done; wait
+	status=0; for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  run=$(SDC_CHECK_DIR)/$${mode}_$$corner; \
+	  if [ -f $$run.view.log ]; then grep -E '^(FAIL|largest|sdc view check)' $$run.view.log; else tail -3 $$run.original.log; fi; \
+	  [ "$$(cat $$run.status 2>/dev/null)" = 0 ] || status=1; \
+	done; done; exit $$status
+
+sdc-view-check-bad: $(B)/views/$(TOP).lef
+	mkdir -p $(SDC_CHECK_DIR)/bad
+	MODE=func CORNER=ss SDC_FILE=$(SDC_FILE) SLACK_FILE=$(SDC_CHECK_DIR)/bad/original.txt $(SDC_VIEW_CHECK) \
+	  > $(SDC_CHECK_DIR)/bad/original.log 2>&1
+	if MODE=func CORNER=ss SDC_FILE=$(B)/views/$(TOP)_func_ff.sdc SLACK_FILE=$(SDC_CHECK_DIR)/bad/view.txt \
+	  REFERENCE=$(SDC_CHECK_DIR)/bad/original.txt $(SDC_VIEW_CHECK) > $(SDC_CHECK_DIR)/bad/view.log 2>&1; then \
+	  echo "sdc view check passed the fast corner's constraints at the slow corner"; exit 1; fi
+	grep -E '^FAIL' $(SDC_CHECK_DIR)/bad/view.log
 
 $(B)/reports/layout.png: $(B)/eco/$(TOP).gds
 	$(PICTURE)
@@ -107,10 +161,14 @@ ci-flow: place
 ci:
 	bash scripts/ci.sh
 
-signoff: all
-	$(SIGNOFF) signoff/$(TOP).toml --out $(B)/signoff/$(TOP)
-	$(SIGNOFF) signoff/$(TOP)_eco.toml --out $(B)/signoff/$(TOP)_eco
-	$(MAKE) own-checks
+# both whole sign-offs and the own checks side by side (make -j3 signoff), SIGNOFF_FLAGS=--release for a release
+SIGNOFF_JOBS ?= 7
+SIGNOFF_FLAGS ?=
+signoff: signoff-closed signoff-eco own-checks
+signoff-closed: all
+	$(SIGNOFF) signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(B)/signoff/$(TOP)
+signoff-eco: all
+	$(SIGNOFF) signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(B)/signoff/$(TOP)_eco
 
 # the project's own checks of what the sign-off command does not measure, on the delivered netlist
 own-checks: $(B)/eco/$(TOP).gds
@@ -122,6 +180,8 @@ own-checks: $(B)/eco/$(TOP).gds
 	$(MAKE) scan-shift PLACED_NETLIST=$(B)/eco/$(TOP).v SCAN_CHAINS=$(B)/own/scan_chains.txt
 	$(MAKE) clock-report
 	$(MAKE) region-density
+	$(MAKE) abstract-report abstract-report-bad
+	$(MAKE) sdc-view-check
 
 # clock insertion delay and skew, and core utilization, of the delivered layout at each corner in a session of its own
 CLOCK_REPORT = PLACED_SPEF=$(B)/eco/$(TOP).spef openroad -no_init -no_splash -threads 4 -exit scripts/clock_report.tcl
