@@ -3,7 +3,7 @@ BANCHORY-MC integration notes
 
 BANCHORY-MC is delivered as one hardened block, ``banchory_mc``, for each of
 the SoC's two decoding pipes. These notes give what the top level needs to
-place, connect, time and power it. The behaviour at the ports is in the
+place, connect, time, power and test it. The behaviour at the ports is in the
 interface document (BANCHORY-MC interface), and the processing and plan in the
 specification (BANCHORY-MC specification). Figures name the run that made
 them; runs are recorded in ``runs/``.
@@ -11,103 +11,199 @@ them; runs are recorded in ``runs/``.
 Hand-off views
 --------------
 
-``make`` builds every view from the repository into ``build/``:
+``make`` builds every view from the repository into ``build/views/``, from
+the database after the leakage-recovery ECO, which is the signed-off
+delivery:
 
-===========================  =============================================================
-file                         content
-===========================  =============================================================
-``views/banchory_mc.gds``    layout, cells and macro abstracts merged
-``views/banchory_mc.lef``    abstract: outline, pins, obstructions on M1 to M7
-``views/banchory_mc_*.lib``  timing views at SS, TT and FF, each written in its own session
-``views/banchory_mc.v``      netlist with scan chains stitched
-``views/banchory_mc.spef``   parasitics extracted from the delivered layout
-``views/banchory_mc.sdc``    constraints of the ``func`` mode
-===========================  =============================================================
+=====================================  ==========================================================
+file                                   content
+=====================================  ==========================================================
+``banchory_mc.gds``                    layout, cells and macro abstracts merged
+``banchory_mc.lef``                    abstract: outline, pins, obstructions on M1 to M7, with
+                                       the keep-out open where the block has no shape
+``banchory_mc_ss.lib``, ``_tt``,       timing views, each written in a session with only its
+``_ff``                                own corner loaded
+``banchory_mc.v``                      netlist with the scan chains stitched
+``banchory_mc.spef``                   parasitics extracted from the delivered layout
+``banchory_mc_func_ss.sdc`` and the    constraints of each mode (``func``, ``shift``) at each
+five others                            corner, with the clock arrivals resolved to numbers
+``banchory_mc_scan_chains.txt``        scan chains: clock, ports, flops in shift order, polarity
+=====================================  ==========================================================
 
-The views come from the database after the leakage-recovery ECO. The window
-and store macros have only a typical timing view, so every figure that
-involves them is an estimate.
+Each view is checked as follows.
+
+- The abstract is read back into a fresh session by ``make abstract-report``,
+  which lists, layer by layer, every obstruction inside the keep-out against
+  the layout's own shapes there. It fails on an abstract that obstructs the
+  whole block on every used layer (``make abstract-report-bad``).
+- Each constraints file is read into a fresh session with the delivered
+  database and parasitics by ``make sdc-view-check``, which compares the
+  worst slack of every port group with that of the project's constraints at
+  the same corner and mode. It fails on the fast corner's file timed at the
+  slow corner (``make sdc-view-check-bad``).
+- The timing views are compared with sign-off's timing of the same ports in
+  the Liberty comparison below.
+- The scan view is traced from the database by the script that writes it,
+  and the chains it describes are shifted through in simulation by
+  ``make own-checks``.
+
+The window and store macros have only a typical timing view. Every figure
+that involves a path through them, and their power, is an estimate.
 
 Outline and pins
 ----------------
 
 The block is 210.6 um wide and 175.5 um tall (1.2 to 1). The core was sized
-from the synthesis of the delivered RTL (10,110 um2 of cells and
-9,337 um2 of macros, run R05) for 54% utilization, with a margin of four rows on each
-side. The northeast 20 x 20 um holds no cells, macros or pins, and M1 to M5
-are blocked over it; the top level may route M6 and M7 across it.
+from the synthesis of the delivered RTL for 54% utilization, with a margin of
+four rows on each side (BANCHORY-MC specification, Floorplan).
 
-=====  =======================================================================
-edge   ports
-=====  =======================================================================
-west   ``mc_clk``, ``mc_rst_n``, ``cmd_*``, ``ref_req_*``, ``ref_row_*``, above
-       the window macros and next to the command and request registers
-east   ``pred_*``, below the keep-out
-north  ``pclk``, ``presetn``, ``apb_*``, ``scan_*``, west of the keep-out
-=====  =======================================================================
+=====  ========  ====================================================================
+edge   layer     ports
+=====  ========  ====================================================================
+west   M4        ``mc_clk``, ``mc_rst_n``, ``cmd_*``, ``ref_req_*``, ``ref_row_*``, above
+                 the window macros and next to the command and request registers
+east   M4        ``pred_*``, below the keep-out
+north  M5        ``pclk``, ``presetn``, ``apb_*``, ``scan_*``, west of the keep-out
+=====  ========  ====================================================================
 
-Signal pins lie on M4 (west and east) and M5 (north). Routing inside the
-block stops at M7.
+The northeast 20 x 20 um of the block is kept out for the SoC's process and
+thermal monitor. It holds no cells, rows, macros, pins or supply straps of
+the block, and the block's layout blocks placement and M1 to M5 over it. The
+block's router may still cross its edge on M6 and M7, and the few such
+shapes are obstructed in the abstract exactly where they lie
+(``make abstract-report`` lists them). The abstract keeps the block's
+outline as the full rectangle and leaves the rest of the keep-out open on
+every layer. The top level places the monitor inside that rectangle with an
+overlap exception for it, keeps its shapes clear of the obstructed ones, and
+may route M6 and M7 across the open part. The block's routing stops at M7.
 
 Power
 -----
 
 The block's supply pins are its M7 straps, 0.544 um wide at a 10.8 um pitch,
-VDD and VSS alternating. They end at the keep-out's south edge. The SoC's M8
-straps are expected across them every 21.6 um; the sign-off drop analysis
-feeds the block at those crossings. Inside, M5 and M6 straps at a 5.4 um pitch
-carry the supply down to the M1 and M2 rails, and M5 straps cross each macro
-to reach its M4 supply pins. The specification allows 3% static drop for the
-block alone; the SoC's own grid takes its share on top.
+VDD and VSS alternating, which end at the keep-out's south edge. The SoC's M8
+straps are expected across them every 21.6 um. Sign-off feeds the block at
+those crossings, 155 points for each net, which are listed in
+``signoff/banchory_mc_sources.toml`` (written by the power grid script).
+Inside, M5 and M6 straps at a 5.4 um pitch carry the supply down to the M1
+and M2 rails, and M5 straps cross each macro to reach its M4 supply pins.
 
-Clocks and timing
------------------
+The specification allows the block 3% of static drop from the M8 crossings,
+with each macro counted at 3 mW. The delivered layout drops 1.67%
+(11.7 mV) on the workload's power (run R08). The SoC's grid takes its own
+share above the crossings. Dynamic drop was not analysed. The block holds
+31.2 pF of decoupling cells beside its clock buffers and in its filter and
+BIO arrays (BANCHORY-MC specification, Floorplan).
 
-``mc_clk`` (888.8 ps) and ``pclk`` (5 ns) are asynchronous. Port budgets count
-from the mean arrival of the clock at the block's registers, which the
-timing views include. In the delivered layout (run R06) the mean arrival of
-``mc_clk`` at its registers is 316 ps at SS, with 40 ps of skew, and that of
-``pclk`` 111 ps.
+Power on the workload at TT is 66.5 mW, of which 37.1 mW is the six macros
+at their stated 3 mW each and above, and 0.85 mW is leakage (run R08).
+
+Clocks and port budgets
+-----------------------
+
+``mc_clk`` (888.8 ps) and ``pclk`` (5 ns) are asynchronous. Port budgets
+count from the mean arrival of each clock at the block's registers, so the
+top level balances its own registers to that arrival. The timing views
+include the block's insertion delay, and the constraints files give the
+arrivals as numbers.
+
+=========  ===============  ===============  ===============
+clock      SS               TT               FF
+=========  ===============  ===============  ===============
+``mc_clk``  325 ps           241 ps           193 ps
+``pclk``    111 ps           81 ps            64 ps
+=========  ===============  ===============  ===============
+
+These are sign-off's mean arrivals at the registers of the delivered layout
+(run R08), midway between early and late. Register skew is 23.5 ps at SS.
+The six macros are clocked 108 to 141 ps ahead of the registers by design
+(BANCHORY-MC specification, Clock tree) and are not sinks of these means.
+
+=====================================  ==========  ===========================
+ports                                  clock       budget outside the block
+=====================================  ==========  ===========================
+``cmd_*``                              ``mc_clk``  444 ps
+``ref_req_*``, ``ref_row_*``           ``mc_clk``  356 ps
+``pred_*``                             ``mc_clk``  400 ps
+``apb_*``                              ``pclk``    2.5 ns
+``scan_*`` (``shift`` only)            both        5 ns
+=====================================  ==========  ===========================
+
+A budget is the time that the top level may spend outside the block: from
+the mean clock arrival to an input, or from an output to the mean clock
+arrival of the next edge. Inputs have 0 ps of hold budget.
+
+Crossings and exceptions
+------------------------
 
 Every crossing between the two clocks goes through a two-stage synchronizer
 or is held data qualified by one. The constraints bound these paths to one
 ``mc_clk`` period with ``set_max_delay -ignore_clock_latency`` and drop their
 hold checks. ``mc_rst_n`` and ``presetn`` are bounded to one period of their
-own clock.
-
-In the ``shift`` mode both clocks run at 100 MHz, ``scan_en`` and
-``scan_mode`` are 1, and the eight chains shift from ``scan_in[n]`` to
-``scan_out[n]``. Chains 0 to 6 run on ``mc_clk`` and hold 2,115 or 2,116
-flops each; chain 7 runs on ``pclk`` and holds 140. The flops are ASAP7 scan
-flops with only an inverted output, so a chain inverts the data of every
-other flop; the chain list that the flow writes gives the order and the
-polarity. Synchronizer flops are not on any chain.
+own clock, their hold checks are dropped because the synchronizers time
+their release, and the path from ``mc_rst_n`` to the four gated valid and
+ready outputs is bounded to two ``mc_clk`` periods. The top level needs no
+exception of its own for the block beyond treating the two clocks as
+asynchronous.
 
 Resets
 ------
 
 Assert ``mc_rst_n`` together with the reset of the command source, the
-reference cache and reconstruction; the interface document's Resets section
-gives the outcome of each reset alone. Hold each reset for at least two
-cycles of its own clock: the logic takes it through a two-stage synchronizer
-on both edges, and only the valid and ready outputs follow the pin at once. After either reset, ``cmd_ready`` rises once the
-``CTRL`` replay has arrived.
+reference cache and reconstruction. The interface document's Resets section
+gives the outcome of each reset alone. Hold each reset low for at least two
+cycles of its own clock. The logic takes it through a two-stage synchronizer
+on both edges, and only the valid and ready outputs follow the pin at once.
+A shorter ``mc_rst_n`` pulse still resets the ``mc_clk`` domain and ends in a
+``CTRL`` replay (the bench drives a 2 ns pulse), but two cycles is the
+guaranteed width. After either reset, ``cmd_ready`` rises once the ``CTRL``
+replay has arrived, within 64 ``mc_clk`` cycles of the later release.
 
 Latency and throughput
 ----------------------
 
 ``LATENCY`` is 33 ``mc_clk`` cycles from ``pred_sched`` to the subblock's
-first beat, for every piece type, with ``pred_ready`` high. Reconstruction
-schedules its residual add against that count. Bi-predicted 16x16 blocks
-follow each other every 200 cycles (translational) or 240 (affine) when the
-cache returns a row every cycle. Both figures are from the testbench's
-workload run.
+first beat, for every piece type, width and height, with ``pred_ready`` high.
+Reconstruction schedules its residual add against that count.
+Bi-predicted 16x16 blocks follow each other every 200 cycles (translational)
+or 240 (affine) when the cache returns a row every cycle. Both figures are
+from the bench's workload and large runs, which sign-off repeats (run R08).
 
-Threshold voltages
-------------------
+Scan
+----
+
+The block is fully scanned, with its own eight chains, so the SoC's test
+insertion connects their ports and adds nothing inside. In the ``shift`` mode
+both clocks run at 100 MHz and ``scan_en`` and ``scan_mode`` are 1. Chains 0
+to 6 run on ``mc_clk`` and hold 2,115 or 2,116 flops each; chain 7 runs on
+``pclk`` and holds 140. Each chain has one clock, so no lockup latch is
+needed inside the block. ``scan_mode`` bypasses the reset synchronizers, and
+the tester holds both resets steady through the shift. Synchronizer flops
+are on no chain.
+
+The flops are ASAP7 scan flops with only an inverted output, so a chain
+inverts the data of every other flop. ``banchory_mc_scan_chains.txt`` gives
+each chain's flops in shift order, with the polarity of each against the bit
+shifted in and against the bit seen at ``scan_out``, and whether the chain as
+a whole inverts. A pattern generator reads it as the chain definition.
+
+Threshold voltages and leakage
+------------------------------
 
 Cells are drawn from the RVT, LVT and SLVT libraries. SLVT stays below 35% of
-the cells after every stage. The leakage-recovery ECO moves cells with setup
-slack to RVT on the closed database, which also keeps RVT above 35%. In the
-delivered netlist SLVT is 6.0%, LVT 14.6% and RVT 79.4%, as reported by
-``scripts/vt_share.tcl`` (run R06).
+the cells after every stage (at most 7.7%, after the clock tree). The
+leakage-recovery ECO moves cells with setup slack to RVT on the closed
+database. In the delivered netlist SLVT is 5.9%, LVT 13.8% and RVT 80.3%
+(``scripts/vt_share.tcl``, run R08). Leakage by flavour and cell class is in
+the leakage record (run R08).
+
+Estimates
+---------
+
+The following figures rest on a view that is not signed-off data:
+
+- every timing figure of a macro read or write path, and the macro clock
+  targets derived from them (typical-only macro view, derated 10%)
+- the macros' power (typical-only view and the specification's 3 mW each)
+- the decoupling capacitance (from fin counts, no power view)
+- the static drop, which counts the macros at their stated power
