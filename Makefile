@@ -19,7 +19,7 @@ include tools/checks.mk
 B := $(BUILD_DIR)
 STAMPS := $(B)/stamps
 
-.PHONY: all own-checks clock-report clock-report-bad region-density sources generated synth floorplan pdn place legalize cts route finish eco_timing eco_leakage eco views abstract-report abstract-report-bad sdc-view-check sdc-view-check-bad image ci ci-flow signoff signoff-closed signoff-eco clean FORCE
+.PHONY: all own-checks clock-report clock-report-bad region-density sources generated synth floorplan pdn place legalize cts route finish eco_timing eco_leakage eco views abstract-report abstract-report-bad sdc-view-check sdc-view-check-bad worst-paths worst-paths-bad liberty-ports leakage-breakdown reports image ci ci-flow signoff signoff-closed signoff-eco clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish eco views image sources generated
@@ -140,6 +140,63 @@ sdc-view-check-bad: $(B)/views/$(TOP).lef
 	  REFERENCE=$(SDC_CHECK_DIR)/bad/original.txt $(SDC_VIEW_CHECK) > $(SDC_CHECK_DIR)/bad/view.log 2>&1; then \
 	  echo "sdc view check passed the fast corner's constraints at the slow corner"; exit 1; fi
 	grep -E '^FAIL' $(SDC_CHECK_DIR)/bad/view.log
+
+# worst path of each kind, and the macro paths, of a routed database: setup at SS and hold at FF in func,
+# both in shift, each corner and mode in a session of its own; the summaries lead the joined report
+WORST_PATHS_STAGE ?= eco
+WORST_PATHS_SESSIONS := ss:func ff:func ss:shift ff:shift
+WORST_PATHS = openroad -no_init -no_splash -threads 4 -exit scripts/worst_paths.tcl
+WORST_PATHS_PARTS = $(foreach session,$(WORST_PATHS_SESSIONS),$(B)/own/worst_paths_$(WORST_PATHS_STAGE)_$(subst :,_,$(session)))
+
+worst-paths:
+	mkdir -p $(B)/own
+	status=0; for session in $(WORST_PATHS_SESSIONS); do \
+	  part=$(B)/own/worst_paths_$(WORST_PATHS_STAGE)_$${session%:*}_$${session#*:}; \
+	  CORNER=$${session%:*} SIGNOFF_MODE=$${session#*:} PLACED_DEF=$(B)/$(WORST_PATHS_STAGE)/$(TOP).def \
+	    PLACED_SPEF=$(B)/$(WORST_PATHS_STAGE)/$(TOP).spef REPORT_FILE=$$part.txt $(WORST_PATHS) > $$part.log 2>&1 || status=1; \
+	  grep -h '^FAIL' $$part.log; \
+	done; \
+	{ for part in $(WORST_PATHS_PARTS); do sed '/^paths at/,$$d' $$part.txt; done; \
+	  for part in $(WORST_PATHS_PARTS); do sed -n '/^paths at/,$$p' $$part.txt; done; } > $(B)/own/worst_paths_$(WORST_PATHS_STAGE).txt; \
+	exit $$status
+
+# the report must fail on the layout with its parasitics cut after the first thousand nets
+CUT_PARASITICS := $(B)/own/cut_parasitics
+
+$(CUT_PARASITICS)/$(TOP).spef: $(B)/eco/$(TOP).spef
+	mkdir -p $(@D)
+	awk '/^\*D_NET/ && ++nets > 1000 { exit } { print }' $< > $@
+
+worst-paths-bad: $(CUT_PARASITICS)/$(TOP).spef
+	if CORNER=ss SIGNOFF_MODE=func PLACED_DEF=$(B)/eco/$(TOP).def PLACED_SPEF=$< REPORT_FILE=$(CUT_PARASITICS)/worst_paths.txt \
+	  $(WORST_PATHS) > $(CUT_PARASITICS)/worst_paths.log 2>&1; then \
+	  echo "worst paths passed a layout without its parasitics"; exit 1; fi
+	grep -E '^FAIL .*no parasitics' $(CUT_PARASITICS)/worst_paths.log
+
+# setup and clock-to-output of a few ports of each interface in the slow-corner timing view, against the
+# same ports timed on the delivered layout
+liberty-ports: $(B)/views/$(TOP).lef
+	mkdir -p $(B)/own
+	PLACED_DEF=$(B)/eco/$(TOP).def PLACED_SPEF=$(B)/eco/$(TOP).spef LIBERTY_VIEW=$(B)/views/$(TOP)_ss.lib \
+	  REPORT_FILE=$(B)/own/liberty_ports.txt openroad -no_init -no_splash -threads 4 -exit scripts/liberty_ports.tcl \
+	  > $(B)/own/liberty_ports.log 2>&1; status=$$?; grep -E '^(FAIL|interface|command|request|rows|prediction|apb) ' \
+	  $(B)/own/liberty_ports.log; exit $$status
+
+# TT leakage by threshold flavour and cell class, before and after the leakage ECO; ACTIVITY_FILE (SAIF
+# or VCD) and ACTIVITY_SCOPE give a workload's activity, else the timer's default stands
+LEAKAGE_BREAKDOWN = openroad -no_init -no_splash -threads 4 -exit scripts/leakage_breakdown.tcl
+
+leakage-breakdown: $(B)/eco/$(TOP).gds
+	mkdir -p $(B)/own
+	status=0; for stage in final eco; do \
+	  PLACED_DEF=$(B)/$$stage/$(TOP).def PLACED_SPEF=$(B)/$$stage/$(TOP).spef REPORT_FILE=$(B)/own/leakage_$$stage.txt \
+	    $(LEAKAGE_BREAKDOWN) > $(B)/own/leakage_$$stage.log 2>&1 || status=1; \
+	  grep -E '^(FAIL|leakage at|activity)' $(B)/own/leakage_$$stage.log; \
+	  sed -n '/^leakage at tt, mW/,/^share/p' $(B)/own/leakage_$$stage.txt; \
+	done; exit $$status
+
+# path, port and leakage reports of the delivered layout
+reports: worst-paths liberty-ports leakage-breakdown
 
 $(B)/reports/layout.png: $(B)/eco/$(TOP).gds
 	$(PICTURE)
