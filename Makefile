@@ -2,6 +2,7 @@
 
 TOP := banchory_mc
 THREADS ?= 8
+PYTHON ?= python3
 PLACE_DENSITY ?= 0.62
 SDC ?= constraints/banchory_mc.sdc
 
@@ -19,7 +20,7 @@ include tools/checks.mk
 B := $(BUILD_DIR)
 STAMPS := $(B)/stamps
 
-.PHONY: all own-checks clock-report clock-report-bad region-density sources generated synth floorplan pdn place legalize cts route finish eco_timing eco_leakage eco views abstract-report abstract-report-bad sdc-view-check sdc-view-check-bad worst-paths worst-paths-bad liberty-ports leakage-breakdown reports image ci ci-flow signoff signoff-closed signoff-eco clean FORCE
+.PHONY: all own-checks clock-report clock-report-bad region-density sources generated synth floorplan pdn place legalize cts route finish eco_timing eco_leakage eco views abstract-report abstract-report-bad sdc-view-check sdc-view-check-bad worst-paths worst-paths-bad liberty-ports leakage-breakdown leakage-workload reports image ci ci-flow signoff signoff-closed signoff-eco clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish eco views image sources generated
@@ -194,6 +195,10 @@ leakage-breakdown: $(B)/eco/$(TOP).gds
 	  grep -E '^(FAIL|leakage at|activity)' $(B)/own/leakage_$$stage.log; \
 	  sed -n '/^leakage at tt, mW/,/^share/p' $(B)/own/leakage_$$stage.txt; \
 	done; exit $$status
+
+# TT leakage by flavour and class on the workload's activity, from the sign-off runs' per-instance power
+leakage-workload:
+	$(PYTHON) scripts/leakage_workload.py $(B)/signoff/$(TOP)/power/instances.tsv $(B)/signoff/$(TOP)_eco/power/instances.tsv
 
 # path, port and leakage reports of the delivered layout
 reports: worst-paths liberty-ports leakage-breakdown

@@ -83,7 +83,7 @@ Power
 The block's supply pins are its M7 straps, 0.544 um wide at a 10.8 um pitch,
 VDD and VSS alternating, which end at the keep-out's south edge. The SoC's M8
 straps are expected across them every 21.6 um. Sign-off feeds the block at
-those crossings, 155 points for each net, which are listed in
+those crossings, 158 points for each net, which are listed in
 ``signoff/banchory_mc_sources.toml`` (written by the power grid script).
 Inside, M5 and M6 straps at a 5.4 um pitch carry the supply down to the M1
 and M2 rails, and M5 straps cross each macro to reach its M4 supply pins.
@@ -132,6 +132,36 @@ ports                                  clock       budget outside the block
 A budget is the time that the top level may spend outside the block: from
 the mean clock arrival to an input, or from an output to the mean clock
 arrival of the next edge. Inputs have 0 ps of hold budget.
+
+Timing views
+~~~~~~~~~~~~
+
+The timing views are written from the constraints without their
+``set_driving_cell`` lines. With a driving cell on the clock port, the
+view would count that cell's delay into every arc and show the top level
+more hold margin than the block has. Each view was written with only its
+own corner loaded, so the fast view carries fast delays.
+
+The views carry the derates on the input setup arcs but not the 27 ps setup
+uncertainty, and their clock-to-output arcs carry neither. For a few ports of
+each interface, the SS view was compared with the same ports timed on the
+delivered layout under the project's constraints (``make liberty-ports``,
+run R08, ``runs/excerpts/liberty_ports.txt``):
+
+==========================  ================  ===============================
+figure                      view against      view against timing without
+                            the layout        derates and uncertainty
+==========================  ================  ===============================
+input setup, 11 ports       27 ps shorter     9 to 39 ps longer
+clock to output, 10 ports   15 to 32 ps       within 1.7 ps
+                            shorter
+==========================  ================  ===============================
+
+The top level must therefore apply its own uncertainty to the block's
+inputs and its own derates to the block's outputs, as it does for its own
+cells. The ports with the least margin at SS are ``pred_ready`` (22 ps of
+setup slack after the leakage ECO, against the 400 ps budget) and
+``pred_data`` (144 ps).
 
 Crossings and exceptions
 ------------------------

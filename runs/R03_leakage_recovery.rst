@@ -35,3 +35,37 @@ The steps at 60 and 30 ps were undone whole: too many of their paths fell
 under the 10 ps kept. The leakage gain is small because RVT already held 70%
 of the cells after synthesis and repair. Where the remaining leakage sits was
 not broken down.
+
+Where the leakage sits (run R08)
+--------------------------------
+
+On the R08 layout, sign-off's power check gives TT leakage on the workload's
+activity per instance, and ``make leakage-workload`` splits it by threshold
+flavour and cell class (``excerpts/leakage.txt``). The ECO moved 6,620 cells
+to RVT.
+
+========================  ==============  ==============
+TT leakage (mW)           closed design   after the ECO
+========================  ==============  ==============
+macros (six)              0.773           0.773
+combinational cells       0.061           0.049
+sequential cells          0.029           0.023
+clock buffers and gates   0.007           0.007
+total                     0.870           0.852
+SLVT cells                0.066           0.053
+LVT cells                 0.024           0.017
+RVT cells                 0.007           0.008
+========================  ==============  ==============
+
+The six macros leak 89% of the total, and their figure comes from the
+typical-only view, so it is an estimate. Of the standard cells' 0.097 mW,
+SLVT cells (5.9% of the cells after the ECO) leak two thirds. The ECO took
+18 uW, a fifth of the standard cells' leakage, and no swap at its 60 and
+30 ps steps stood, because too many of those paths fell under the 10 ps of
+setup slack that it keeps. Moving every remaining SLVT and LVT cell to RVT
+would save at most about 0.06 mW (7% of the total), but those cells sit on
+the paths with the least slack: the delivered layout has 14.9 ps of setup
+slack at sign-off, and an RVT cell takes about 1.5 times the delay of its
+SLVT twin at SS (``INVx2``, first row of the kit's tables). What stops further recovery is that slack, and no cell swap
+reaches the macros' share. Decoupling cells, fill and taps have no power
+view and are not counted.
