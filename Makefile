@@ -223,10 +223,12 @@ ci-flow: place
 ci:
 	bash scripts/ci.sh
 
-# both whole sign-offs and the own checks side by side (make -j3 signoff), SIGNOFF_FLAGS=--release for a release
+# both whole sign-offs side by side (make -j2 signoff), then the own checks, which would run the
+# machine out of memory beside them; SIGNOFF_FLAGS=--release for a release
 SIGNOFF_JOBS ?= 7
 SIGNOFF_FLAGS ?=
-signoff: signoff-closed signoff-eco own-checks
+signoff: signoff-closed signoff-eco
+	$(MAKE) own-checks
 signoff-closed: all
 	$(SIGNOFF) signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(B)/signoff/$(TOP)
 signoff-eco: all
