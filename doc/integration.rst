@@ -95,8 +95,9 @@ share above the crossings. Dynamic drop was not analysed. The block holds
 31.2 pF of decoupling cells beside its clock buffers and in its filter and
 BIO arrays (BANCHORY-MC specification, Floorplan).
 
-Power on the workload at TT is 66.5 mW, of which 37.1 mW is the six macros
-at their stated 3 mW each and above, and 0.85 mW is leakage (run R08).
+Power on the workload at TT is 66.5 mW after the leakage ECO, of which
+37.1 mW is the six macros by their typical-only view (an estimate) and
+0.85 mW is leakage (run R08).
 
 Clocks and port budgets
 -----------------------
@@ -225,7 +226,8 @@ the cells after every stage (at most 7.7%, after the clock tree). The
 leakage-recovery ECO moves cells with setup slack to RVT on the closed
 database. In the delivered netlist SLVT is 5.9%, LVT 13.8% and RVT 80.3%
 (``scripts/vt_share.tcl``, run R08). Leakage by flavour and cell class is in
-the leakage record (run R08).
+the leakage-recovery run record (R03), section Where the leakage sits. The
+six macros leak 0.773 of the delivered 0.852 mW.
 
 Estimates
 ---------
@@ -234,6 +236,6 @@ The following figures rest on a view that is not signed-off data:
 
 - every timing figure of a macro read or write path, and the macro clock
   targets derived from them (typical-only macro view, derated 10%)
-- the macros' power (typical-only view and the specification's 3 mW each)
+- the macros' power (typical-only view)
 - the decoupling capacitance (from fin counts, no power view)
-- the static drop, which counts the macros at their stated power
+- the static drop, which counts each macro at the specification's 3 mW

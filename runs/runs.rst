@@ -100,6 +100,16 @@ this table.
      - 0 router, 0 deck beyond the stock markers
      - 21,606 um2, 60%
      - ``R08_macro_clocks.rst``
+   * - R09
+     - 9fd78dc
+     - release 1.0: R08 rebuilt from a fresh clone, SIGNOFF PASS in both configurations with the release bars
+     - +27.5 ps (sign-off +34.6; +14.9 after recovery)
+     - 0
+     - +6.1 ps (sign-off +6.0)
+     - 0
+     - 0 router, 0 deck beyond the stock markers
+     - 21,606 um2, 60%
+     - ``R09_release_1_0.rst``
 
 Synthesis of the array at four and five lanes, which set ``LANES``, is
 recorded in ``lane_count.rst``.
