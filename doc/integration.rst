@@ -108,12 +108,12 @@ top level balances its own registers to that arrival. The timing views
 include the block's insertion delay, and the constraints files give the
 arrivals as numbers.
 
-=========  ===============  ===============  ===============
-clock      SS               TT               FF
-=========  ===============  ===============  ===============
+==========  ===============  ===============  ===============
+clock       SS               TT               FF
+==========  ===============  ===============  ===============
 ``mc_clk``  325 ps           241 ps           193 ps
 ``pclk``    111 ps           81 ps            64 ps
-=========  ===============  ===============  ===============
+==========  ===============  ===============  ===============
 
 These are sign-off's mean arrivals at the registers of the delivered layout
 (run R08), midway between early and late. Register skew is 23.5 ps at SS.
