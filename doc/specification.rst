@@ -316,7 +316,11 @@ write hold falls and read hold grows by 0.59 ``d``. The macro inputs need
 50 ps of hold at every corner. The offsets were derived from the routed paths
 of run R07, whose macros hung on the nearest leaf buffer, as the point that
 maximizes the least of write setup, write hold and read hold. Read setup
-(420 ps or more) never binds.
+(420 ps or more) never binds. Read hold at SS was left out of the
+derivation. Because the macros' typical-only view gives the same
+clock-to-output at SS as at FF, an early macro clock costs read hold at SS
+in full, and in run R08 it is the least macro margin (32 ps on the window
+macros).
 
 =========================  ==============  ===============  ===============  ===============
 group, R07 figure (ps)     arrival at SS   write setup SS   write hold FF    read hold FF

@@ -46,12 +46,18 @@ write setup slack, SS                  197.3           196.3           158.4    
 read setup slack, SS                   568.1           678.2           420.5           452.5
 write hold slack, FF                   13.8            63.9            51.6            71.1
 read hold slack, FF                    119.3           98.1            126.4           107.4
+read hold slack, SS                    69.5            32.2            78.1            51.3
 =====================================  ==============  ==============  ==============  ==============
 
 Both groups came out within 13 ps of their targets (the window group early,
 because the placement estimate at the tree stage put it 9 ps early), and the
-arrivals within each group match within 1.2 ps. The least macro margin is now
-64 ps (window write hold at FF), against 14 ps in R07. With the macros off the
+arrivals within each group match within 1.2 ps. Write hold at FF, the least
+margin of R07 (14 ps), is now 64 ps. The derivation left out read hold at SS
+(the read-hold row at SS is from ``make worst-paths``, added later): the
+macros' typical-only view gives the same clock-to-output at SS as at FF, so
+an early macro clock costs read hold at SS in full. It is now the least macro
+margin, 32 ps on the window macros against 70 ps in R07. Sign-off passes, and
+the weakness is listed in the README. With the macros off the
 leaf buffers, the register skew at SS fell from 42.6 to 23.5 ps
 (``excerpts/clock_report.txt``).
 
