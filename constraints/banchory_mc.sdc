@@ -20,9 +20,28 @@ if {[info exists ::SCAN_FREE]} {
   set scan_free 0
 }
 
+# speed grade: 1125 (mc_clk at 1.125 GHz, release 1.0) or 1250 (1.25 GHz);
+# the grades share every port, pin and budget share, and differ in the
+# mc_clk period and the mc_clk port budgets that follow from it
+if {[info exists ::MC_GRADE]} {
+  set grade $::MC_GRADE
+} elseif {[info exists ::env(MC_GRADE)]} {
+  set grade $::env(MC_GRADE)
+} else {
+  set grade 1125
+}
+set grade_settings {
+  1125 {mc_period 888.8 command 444 reference 356 prediction 400}
+  1250 {mc_period 800.0 command 400 reference 320 prediction 360}
+}
+if {![dict exists $grade_settings $grade]} {
+  error "banchory_mc.sdc: unknown speed grade $grade"
+}
+set grade_setting [dict get $grade_settings $grade]
+
 # clocks
 if {$mode eq "func"} {
-  set mc_period 888.8
+  set mc_period [dict get $grade_setting mc_period]
   set apb_period 5000.0
 } else {
   set mc_period 10000.0
@@ -72,10 +91,11 @@ proc port_budget {outside budget inputs outputs {add {}}} {
   }
 }
 
+# commands 50%, reference 40%, prediction 45% of the mc_clk period
 if {$mode eq "func"} {
-  set command_budget 444
-  set reference_budget 356
-  set prediction_budget 400
+  set command_budget [dict get $grade_setting command]
+  set reference_budget [dict get $grade_setting reference]
+  set prediction_budget [dict get $grade_setting prediction]
 } else {
   set command_budget [expr {0.5 * $mc_period}]
   set reference_budget $command_budget
@@ -146,12 +166,16 @@ set_false_path -hold -from [get_clocks mc_clk] -to [get_clocks pclk]
 # mc_rst_n and presetn may change at any time. They reach only the two-stage
 # reset synchronizers (or the scan_mode bypass in shift) and the gates that
 # hold the valid and ready outputs low. Each arrives at the edge of its own
-# clock, so that the synchronizer's first stage is a timed endpoint, and is
-# bounded to one period of that clock.
+# clock, so that the synchronizer's first stage is a timed endpoint. Every
+# reset path is bounded to one period of the clock that captures it. Besides
+# its own domain, presetn reaches the first stage of u_apb_alive_sync, the
+# mc_clk side's view of the APB reset, so that path takes the mc_clk period;
+# mc_rst_n reaches no pclk register.
 port_budget $mc_outside 0 [get_ports mc_rst_n] {}
 port_budget $apb_outside 0 [get_ports presetn] {}
-set_max_delay -ignore_clock_latency $mc_period -from [get_ports mc_rst_n]
-set_max_delay -ignore_clock_latency $apb_period -from [get_ports presetn]
+set_max_delay -ignore_clock_latency $mc_period -from [get_ports mc_rst_n] -to [get_clocks mc_clk]
+set_max_delay -ignore_clock_latency $apb_period -from [get_ports presetn] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency $mc_period -from [get_ports presetn] -to [get_clocks mc_clk]
 # The gated valid and ready outputs are a feedthrough from the pin, which
 # starts at the registers' mean clock arrival and then meets the port's own
 # output budget; two periods bound it, so a port closes within two cycles of
