@@ -6,8 +6,19 @@ PYTHON ?= python3
 PLACE_DENSITY ?= 0.62
 SDC ?= constraints/banchory_mc.sdc
 
+# speed grades: 1125 (mc_clk at 1.125 GHz, release 1.0) and 1250 (1.25 GHz), built from the same
+# sources, each into a folder of its own; targets other than all and signoff build the grade GRADE
+GRADES := 1125 1250
+GRADE ?= 1125
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error unknown speed grade $(GRADE): one of $(GRADES))
+endif
+# sign-off configuration of the grade's closed design; its leakage recovery adds _eco
+CONFIG := $(TOP)$(if $(filter 1125,$(GRADE)),,_$(GRADE))
+
 export TOP THREADS PLACE_DENSITY
-export BUILD_DIR := $(abspath build)
+export MC_GRADE := $(GRADE)
+export BUILD_DIR := $(abspath build/$(GRADE))
 export FLOW_DIR := $(abspath flow)
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export SDC_FILE := $(abspath $(SDC))
@@ -20,16 +31,19 @@ include tools/checks.mk
 B := $(BUILD_DIR)
 STAMPS := $(B)/stamps
 
-.PHONY: all own-checks clock-report clock-report-bad region-density sources generated synth floorplan pdn place legalize cts route finish eco_timing eco_leakage eco views abstract-report abstract-report-bad sdc-view-check sdc-view-check-bad worst-paths worst-paths-bad liberty-ports leakage-breakdown leakage-workload reports image ci ci-flow signoff signoff-closed signoff-eco clean FORCE
+.PHONY: all grade own-checks clock-report clock-report-bad region-density sources generated synth floorplan pdn place legalize cts route finish eco_timing eco_leakage eco views abstract-report abstract-report-bad sdc-view-check sdc-view-check-bad worst-paths worst-paths-bad liberty-ports leakage-breakdown leakage-workload reports image ci ci-flow signoff signoff-closed signoff-eco clean FORCE
 .DELETE_ON_ERROR:
 
-all: finish eco views image sources generated
+all: $(addprefix grade-,$(GRADES))
+grade-%:
+	$(MAKE) GRADE=$* grade
+grade: finish eco views image sources generated
 
 # content stamps: a stage runs again when the content of an input changes, not its date
 stage_sum = mkdir -p $(STAMPS) && { cat $(1); echo '$(2)'; } | sha256sum > $@.new && \
   if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-COMMON := flow/setup.tcl flow/report.tcl $(SDC) tools/tools.mk
+COMMON := flow/setup.tcl flow/grades.tcl flow/report.tcl $(SDC) tools/tools.mk
 
 # synthesis
 $(STAMPS)/synth.sum: FORCE
@@ -198,7 +212,7 @@ leakage-breakdown: $(B)/eco/$(TOP).gds
 
 # TT leakage by flavour and class on the workload's activity, from the sign-off runs' per-instance power
 leakage-workload:
-	$(PYTHON) scripts/leakage_workload.py $(B)/signoff/$(TOP)/power/instances.tsv $(B)/signoff/$(TOP)_eco/power/instances.tsv
+	$(PYTHON) scripts/leakage_workload.py build/signoff/$(CONFIG)/power/instances.tsv build/signoff/$(CONFIG)_eco/power/instances.tsv
 
 # path, port and leakage reports of the delivered layout
 reports: worst-paths liberty-ports leakage-breakdown
@@ -223,16 +237,20 @@ ci-flow: place
 ci:
 	bash scripts/ci.sh
 
-# both whole sign-offs side by side (make -j2 signoff), then the own checks, which would run the
-# machine out of memory beside them; SIGNOFF_FLAGS=--release for a release
+# the four whole sign-offs, two at a time for memory (each grade's closed design beside its leakage
+# recovery), then the own checks of both grades, which would run the machine out of memory beside them;
+# SIGNOFF_FLAGS=--release for a release
 SIGNOFF_JOBS ?= 7
 SIGNOFF_FLAGS ?=
-signoff: signoff-closed signoff-eco
-	$(MAKE) own-checks
-signoff-closed: all
-	$(SIGNOFF) signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(B)/signoff/$(TOP)
-signoff-eco: all
-	$(SIGNOFF) signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(B)/signoff/$(TOP)_eco
+signoff: all
+	$(MAKE) GRADE=1125 -j2 signoff-closed signoff-eco
+	$(MAKE) GRADE=1250 -j2 signoff-closed signoff-eco
+	$(MAKE) GRADE=1125 own-checks
+	$(MAKE) GRADE=1250 own-checks
+signoff-closed: grade
+	$(SIGNOFF) signoff/$(CONFIG).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(CONFIG)
+signoff-eco: grade
+	$(SIGNOFF) signoff/$(CONFIG)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(CONFIG)_eco
 
 # the project's own checks of what the sign-off command does not measure, on the delivered netlist
 own-checks: $(B)/eco/$(TOP).gds

@@ -22,8 +22,8 @@ read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 set register_mean [mean_clock_arrival mc_clk ss]
 set macro_groups [dict create \
-  window [dict create pattern u_window.* offset -95.0] \
-  store [dict create pattern u_gradient_bio.* offset -135.0]]
+  window [dict create pattern u_window.* offset [dict get $grade_flow window_clock_offset]] \
+  store [dict create pattern u_gradient_bio.* offset [dict get $grade_flow store_clock_offset]]]
 
 proc clock_arrival {pin_name corner} {
   with_output_to_variable text { report_arrival -scene $corner -digits 3 [get_pins $pin_name] }

@@ -3,6 +3,7 @@
 set platform $::env(PLATFORM_DIR)
 set top $::env(TOP)
 set build $::env(BUILD_DIR)
+source $::env(FLOW_DIR)/grades.tcl
 
 # technology and cells
 read_lef $platform/lef/asap7_tech_1x_201209.lef

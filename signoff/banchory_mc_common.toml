@@ -1,16 +1,7 @@
-design = "design.json"
 
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/banchory_mc.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/banchory_mc.sdc"]
 
 # the resets are asynchronous and have no budget of their own: they arrive
 # at the clock edge only so that the synchronizers' first stages are timed,
@@ -94,12 +85,3 @@ reason = "CTRL, the only writable register, has two bits; the other write data b
 what = "unread_input"
 names = ["ref_row_data[250]", "ref_row_data[251]", "ref_row_data[252]", "ref_row_data[253]", "ref_row_data[254]", "ref_row_data[255]"]
 reason = "a window row carries 25 samples in bits 249:0; the interface document has the unit ignore bits 255:250"
-
-# generated files: each committed copy must equal a fresh build
-[[rebuilt]]
-committed = "tests/cases/*.hex"
-built = "build/cases/*.hex"
-
-[[rebuilt]]
-committed = "signoff/banchory_mc_sources.toml"
-built = "build/pdn/power_sources.toml"

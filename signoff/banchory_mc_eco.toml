@@ -1,12 +1,13 @@
-include = ["signoff/banchory_mc.limits.toml", "signoff/banchory_mc_sources.toml", "signoff/banchory_mc_common.toml"]
+include = ["signoff/banchory_mc.limits.toml", "signoff/banchory_mc_sources.toml", "signoff/banchory_mc_common.toml", "signoff/banchory_mc_grade_1125.toml"]
+design = "design.json"
 
 [files]
-synth = "build/synth/banchory_mc.v"
-def = "build/eco/banchory_mc.def"
-gds = "build/eco/banchory_mc.gds"
+synth = "build/1125/synth/banchory_mc.v"
+def = "build/1125/eco/banchory_mc.def"
+gds = "build/1125/eco/banchory_mc.gds"
 
 [frozen]
-start = "build/final/banchory_mc.def"
+start = "build/1125/final/banchory_mc.def"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree", "placement"]
 reason = "the leakage recovery swaps threshold flavours on the closed database"
 

@@ -1,0 +1,27 @@
+include = ["signoff/banchory_mc_1250.limits.toml", "signoff/banchory_mc_sources.toml", "signoff/banchory_mc_common.toml", "signoff/banchory_mc_grade_1250.toml"]
+design = "design_1250.json"
+
+[files]
+synth = "build/1250/synth/banchory_mc.v"
+def = "build/1250/eco/banchory_mc.def"
+gds = "build/1250/eco/banchory_mc.gds"
+
+[frozen]
+start = "build/1250/final/banchory_mc.def"
+keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree", "placement"]
+reason = "the leakage recovery swaps threshold flavours on the closed database"
+
+# leakage recovery: no slack lost at either corner, leakage recorded against the closed run
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0
+
+# leakage at TT on the workload's activity must fall below the closed design's,
+# 0.870 mW by sign-off's power check of the closed database (run R08)
+[[goal]]
+figure = "leakage_power_mw"
+max = 0.870
