@@ -197,7 +197,8 @@ proc worst {label delay args} {
       break
     }
   }
-  dict create slack [expr {[$end slack] * 1e12}] start $start end [$end pin] bounded [$end is_path_delay]
+  dict create slack [expr {[$end slack] * 1e12}] start $start end [$end pin] bounded [$end is_path_delay] \
+    required [expr {[$end data_required_time] * 1e12}]
 }
 
 # kinds are reported in a table and then as full paths
@@ -215,6 +216,15 @@ proc kind {label delay args} {
     [get_full_name [dict get $path start]] [get_full_name [dict get $path end]]]
   lappend kept [list $label $check $path]
   return $path
+}
+
+set bounds {}
+proc report_bound {label required period} {
+  global bounds
+  lappend bounds [format "%-40s bound %7.1f ps, capturing period %7.1f ps" $label $required $period]
+  if {$required > $period + 0.05} {
+    fail "$label: bounded to $required ps, more than the capturing clock's period of $period ps"
+  }
 }
 
 proc bounded {label path} {
@@ -236,6 +246,27 @@ if {[catch {
     bounded "mc_rst_n to registers" [kind "mc_rst_n to registers" max -from [get_ports mc_rst_n] -to $flops]
     bounded "mc_rst_n to gated outputs" [kind "mc_rst_n to gated outputs" max -from [get_ports mc_rst_n] -to $mc_gated_ports]
     bounded "presetn to registers" [kind "presetn to registers" max -from [get_ports presetn] -to $flops]
+    # each reset pin into the registers of each clock: the bound must not exceed the
+    # period of the capturing clock
+    foreach pin {mc_rst_n presetn} {
+      foreach clock_name {mc_clk pclk} {
+        set captured [all_registers -cells -clock $clock_name]
+        set label "$pin to $clock_name registers"
+        # a pin that reaches none of the clock's registers has no such path, which is no failure
+        set reached [llength [find_timing_paths -path_delay max -from [get_ports $pin] -to $captured \
+          -unconstrained -group_path_count 1]]
+        if {!$reached} {
+          lappend rows [format "%-40s %-6s %9s  reaches no %s register" $label setup none $clock_name]
+          continue
+        }
+        set path [kind $label max -from [get_ports $pin] -to $captured]
+        bounded $label $path
+        if {[dict size $path]} {
+          set period [expr {[get_property [get_clocks $clock_name] period]}]
+          report_bound $label [dict get $path required] $period
+        }
+      }
+    }
   } elseif {$mode eq "func"} {
     kind "any path" min
     kind "into macros" min -to $macros
@@ -252,6 +283,13 @@ report ""
 report [format "%-40s %-6s %9s  %s" "kind" check slack "startpoint -> endpoint"]
 foreach row $rows {
   report $row
+}
+if {[llength $bounds]} {
+  report ""
+  report "reset paths: required time of the worst path of each pin into each clock's registers"
+  foreach row $bounds {
+    report $row
+  }
 }
 
 # macros against the registers of mc_clk
@@ -302,6 +340,40 @@ if {$mode eq "func" && [catch {
   report [format "%-40s %8s %8s %9s %9s %9s %9s" "worst of the six" "" "" {*}$totals]
 } message]} {
   fail "macro table: $message"
+}
+
+# clock gates: the worst enable path of each gate at the slow corner, worst first
+if {$mode eq "func" && $corner eq "ss" && [catch {
+  set gate_rows {}
+  foreach gate $clock_gates {
+    set name [get_full_name $gate]
+    set enable [get_pins -of_objects $gate -filter "name == ENA"]
+    if {![llength $enable]} {
+      fail "$name: no ENA pin"
+      continue
+    }
+    set path [worst "$name enable" max -to $enable]
+    if {![dict size $path]} continue
+    lappend gate_rows [list [dict get $path slack] $name [get_full_name [dict get $path start]]]
+  }
+  if {![llength $gate_rows]} {
+    error "no clock gate enable path"
+  }
+  set threshold [expr {[info exists ::env(ENABLE_LIST_BELOW)] ? $::env(ENABLE_LIST_BELOW) : 89.0}]
+  set below 0
+  report ""
+  report [format "clock gates at %s: worst enable path of each of %d gates, worst first (ps)" $corner [llength $gate_rows]]
+  report [format "%9s  %-44s %s" slack gate startpoint]
+  foreach row [lsort -real -index 0 $gate_rows] {
+    lassign $row slack name start
+    report [format "%9.1f  %-44s %s" $slack $name $start]
+    if {$slack < $threshold} {
+      incr below
+    }
+  }
+  report [format "clock gates with an enable slack below %.1f ps: %d" $threshold $below]
+} message]} {
+  fail "clock gate table: $message"
 }
 
 # paths, with long data paths shortened to their ends
