@@ -1,9 +1,12 @@
 #!/usr/bin/env bash
+# continuous integration: the bench and the checks of the sources, and each speed grade's flow through
+# global placement with its early sign-off, equivalence, floorplan, scan and threshold checks; the two
+# grades and the bench run side by side, each group in order, and the results are listed at the end
 set -u
 cd "$(dirname "$0")/.."
 
 export TMPDIR=/tmp
-export THREADS=${THREADS:-3}
+export THREADS=${THREADS:-4}
 out=build/ci
 rm -rf "$out"
 mkdir -p "$out"
@@ -12,90 +15,95 @@ for tool in signoff openroad; do
   command -v "$tool" >/dev/null || echo "ci: $tool is not installed, so the steps that use it fail"
 done
 
+# a step passes when its command does; a step_fails passes when its command rejects a bad input
+run() {
+  local expect=$1 name=$2
+  shift 2
+  local start status
+  start=$(date +%s)
+  echo "ci: $name started"
+  if "$@" >"$out/$name.log" 2>&1; then status=pass; else status=fail; fi
+  if [ "$expect" = fail ]; then
+    if [ "$status" = fail ]; then status=pass; else status=passed-bad-input; fi
+  fi
+  echo "$status $(( $(date +%s) - start ))" >"$out/$name.status"
+  echo "ci: $name $status"
+}
+step() { run pass "$@"; }
+step_fails() { run fail "$@"; }
+
+# sources and bench: lock, design, bench, coverage and mutants at 1.125 GHz, the design and bench
+# with the 1.25 GHz grade's description, and the four-state check
+sources() {
+  step bench signoff run signoff/banchory_mc.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$out/signoff_bench"
+  step bench_1250 signoff run signoff/banchory_mc_1250.toml --only lock,design,bench -j "$THREADS" --out "$out/signoff_bench_1250"
+  step xcheck make xcheck
+  mkdir -p "$out/bad_rtl"
+  sed "0,/write_pointer <= '0;/{/write_pointer <= '0;/d}" rtl/mc_output_fifo.sv >"$out/bad_rtl/mc_output_fifo.sv"
+  local bad_rtl
+  bad_rtl="rtl/mc_pkg.sv $(ls rtl/*.sv | grep -v -e mc_pkg.sv -e mc_output_fifo.sv | tr '\n' ' ') $out/bad_rtl/mc_output_fifo.sv"
+  step_fails xcheck_bad_input make xcheck XCHECK_RTL="$bad_rtl"
+}
+
+floorplan_check() {
+  local grade=$1
+  PLACED_DEF=$2 SYNTH_NETLIST=build/$grade/synth/banchory_mc.v CHAIN_FILE=$3 \
+    openroad -no_init -no_splash -threads "$THREADS" -exit scripts/floorplan_check.tcl
+}
+
+# one speed grade: synthesis and the flow through global placement, generated files, equivalence,
+# the early sign-off, floorplan and scan targets, scan shift and threshold shares; the checks that
+# must fail on a bad input run on the 1.125 GHz grade
+grade() {
+  local grade=$1 config=$2 suffix=$3
+  local synth=build/$grade/synth/banchory_mc.v
+  local placed_def=build/$grade/place/banchory_mc.def
+  local placed_netlist=build/$grade/place/banchory_mc.v
+  step "flow$suffix" make ci-flow GRADE="$grade" THREADS="$THREADS"
+  step "generated$suffix" make generated GRADE="$grade" THREADS="$THREADS"
+  step "rebuilt$suffix" signoff run "signoff/$config.toml" --only rebuilt --out "$out/signoff_rebuilt$suffix"
+  # placed netlist against the rtl, and the synthesized netlist, which sign-off proves equal to the final one
+  step "equivalence$suffix" make ci-equivalence GRADE="$grade" THREADS="$THREADS"
+  step "equivalence_synth$suffix" make ci-equivalence GRADE="$grade" THREADS="$THREADS" PLACED_NETLIST="$synth"
+  step "early$suffix" signoff run "signoff/$config.toml" --early "$placed_def" -j "$THREADS" --out "$out/signoff_early$suffix"
+  step "floorplan$suffix" floorplan_check "$grade" "$placed_def" "$out/scan_chains$suffix.txt"
+  step "scan_shift$suffix" make scan-shift GRADE="$grade" THREADS="$THREADS" SCAN_CHAINS="$out/scan_chains$suffix.txt"
+  step "vt_synth$suffix" tclsh scripts/vt_share.tcl "$synth"
+  step "vt_placed$suffix" tclsh scripts/vt_share.tcl "$placed_netlist"
+  if [ "$grade" = 1125 ]; then
+    sed -E '/^DIEAREA/s/\( ([0-9]+) ([0-9]+) \) \( ([0-9]+) ([0-9]+) \)/( \1 \2 ) ( \4 \3 )/' \
+      "$placed_def" >"$out/bad_outline.def"
+    step_fails floorplan_bad_input floorplan_check "$grade" "$out/bad_outline.def" "$out/bad_outline_chains.txt"
+    awk 'NR == 1 { $NF = $NF + 1 } { print }' "$out/scan_chains$suffix.txt" >"$out/bad_chains.txt"
+    step_fails scan_shift_bad_input make scan-shift GRADE="$grade" THREADS="$THREADS" SCAN_CHAINS="$out/bad_chains.txt"
+    sed -E 's/_ASAP7_75t_(R|L) /_ASAP7_75t_SL /' "$placed_netlist" >"$out/all_slvt.v"
+    step_fails vt_bad_input tclsh scripts/vt_share.tcl "$out/all_slvt.v"
+  fi
+}
+
+start=$(date +%s)
+sources &
+grade 1125 banchory_mc "" &
+grade 1250 banchory_mc_1250 _1250 &
+wait
+
 passed=0
 failed=0
 failures=()
-
-step() {
-  local name=$1
-  shift
-  echo "ci: $name"
-  if "$@" >"$out/$name.log" 2>&1; then
+echo "ci: results (step, result, seconds)"
+for status_file in "$out"/*.status; do
+  name=$(basename "$status_file" .status)
+  read -r result seconds <"$status_file"
+  printf 'ci: %-28s %-6s %5s s\n' "$name" "$result" "$seconds"
+  if [ "$result" = pass ]; then
     passed=$((passed + 1))
-    echo "ci: $name passed"
   else
     failed=$((failed + 1))
     failures+=("$name")
-    echo "ci: $name FAILED, last lines of $out/$name.log:"
+    echo "ci: last lines of $out/$name.log:"
     tail -25 "$out/$name.log"
   fi
-}
-
-# a check that must fail on a bad input
-step_fails() {
-  local name=$1
-  shift
-  echo "ci: $name"
-  if "$@" >"$out/$name.log" 2>&1; then
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "ci: $name FAILED, the check passed a bad input"
-  else
-    passed=$((passed + 1))
-    echo "ci: $name passed (the check rejected the bad input)"
-  fi
-}
-
-# sources and bench
-step bench signoff run signoff/banchory_mc.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$out/signoff_bench"
-
-# no control output unknown after reset, in four-state simulation
-step xcheck make xcheck
-mkdir -p "$out/bad_rtl"
-sed "0,/write_pointer <= '0;/{/write_pointer <= '0;/d}" rtl/mc_output_fifo.sv >"$out/bad_rtl/mc_output_fifo.sv"
-bad_rtl="rtl/mc_pkg.sv $(ls rtl/*.sv | grep -v -e mc_pkg.sv -e mc_output_fifo.sv | tr '\n' ' ') $out/bad_rtl/mc_output_fifo.sv"
-step_fails xcheck_bad_input make xcheck XCHECK_RTL="$bad_rtl"
-
-# synthesis and the flow through global placement
-step flow make ci-flow THREADS="$THREADS"
-
-# generated files against their committed copies: test cases and power sources
-step generated make generated THREADS="$THREADS"
-step rebuilt signoff run signoff/banchory_mc.toml --only rebuilt --out "$out/signoff_rebuilt"
-
-synth=build/synth/banchory_mc.v
-placed_def=build/place/banchory_mc.def
-placed_netlist=build/place/banchory_mc.v
-
-# placed netlist against the rtl, and the synthesized netlist, which sign-off
-# proves equal to the final one
-step equivalence make ci-equivalence THREADS="$THREADS"
-step equivalence_synth make ci-equivalence THREADS="$THREADS" PLACED_NETLIST="$synth"
-
-# constraints and taps on the placed design
-step early signoff run signoff/banchory_mc.toml --early "$placed_def" --out "$out/signoff_early"
-
-# floorplan and scan targets
-floorplan_check() {
-  PLACED_DEF=$1 SYNTH_NETLIST=$synth CHAIN_FILE=$2 \
-    openroad -no_init -no_splash -threads "$THREADS" -exit scripts/floorplan_check.tcl
-}
-step floorplan floorplan_check "$placed_def" "$out/scan_chains.txt"
-sed -E '/^DIEAREA/s/\( ([0-9]+) ([0-9]+) \) \( ([0-9]+) ([0-9]+) \)/( \1 \2 ) ( \4 \3 )/' \
-  "$placed_def" >"$out/bad_outline.def"
-step_fails floorplan_bad_input floorplan_check "$out/bad_outline.def" "$out/bad_outline_chains.txt"
-
-# scan shift through every chain
-step scan_shift make scan-shift THREADS="$THREADS" SCAN_CHAINS="$out/scan_chains.txt"
-awk 'NR == 1 { $NF = $NF + 1 } { print }' "$out/scan_chains.txt" >"$out/bad_chains.txt"
-step_fails scan_shift_bad_input make scan-shift THREADS="$THREADS" SCAN_CHAINS="$out/bad_chains.txt"
-
-# threshold mix after synthesis and placement
-step vt_synth tclsh scripts/vt_share.tcl "$synth"
-step vt_placed tclsh scripts/vt_share.tcl "$placed_netlist"
-sed -E 's/_ASAP7_75t_(R|L) /_ASAP7_75t_SL /' "$placed_netlist" >"$out/all_slvt.v"
-step_fails vt_bad_input tclsh scripts/vt_share.tcl "$out/all_slvt.v"
-
+done
 echo "ci: failed steps: ${failures[*]:-none}"
-echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+echo "ci: $passed passed, $failed failed in $(( ($(date +%s) - start) / 60 )) minutes"
+[ "$passed" -eq 27 ] && [ "$failed" -eq 0 ]
