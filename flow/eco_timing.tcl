@@ -6,7 +6,12 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/eco_timing/$top.spef
 read_spef $build/eco_timing/$top.spef
 read_sdc $::env(SDC_FILE)
-set misses [expr {[worst_slack -max -corner ss] < 0 || [worst_slack -min -corner ss] < 0 || [worst_slack -min -corner ff] < 0}]
+# The routed database is repaired where setup misses or where hold, once
+# extracted, falls under the 5 ps that repair keeps in hand elsewhere in the
+# flow: the 1.25 GHz grade's first routed layout with these targets (run R11)
+# had 0.9 ps at FF on a scan input, which sign-off's extraction could turn.
+set hold_margin 5.0
+set misses [expr {[worst_slack -max -corner ss] < 0 || [worst_slack -min -corner ss] < $hold_margin || [worst_slack -min -corner ff] < $hold_margin}]
 puts "eco_timing: setup ss [worst_slack -max -corner ss], hold ss [worst_slack -min -corner ss], hold ff [worst_slack -min -corner ff]"
 
 # Slews get a quarter of their limit in hand: sign-off's extraction put 40
@@ -30,7 +35,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design -slew_margin 25 -cap_margin 10
 if {$misses} {
-  repair_timing -setup -hold -setup_margin 0 -hold_margin 5
+  repair_timing -setup -hold -setup_margin 0 -hold_margin $hold_margin
 }
 detailed_placement
 
