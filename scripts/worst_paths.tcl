@@ -223,7 +223,7 @@ proc report_bound {label required period} {
   global bounds
   lappend bounds [format "%-40s bound %7.1f ps, capturing period %7.1f ps" $label $required $period]
   if {$required > $period + 0.05} {
-    fail "$label: bounded to $required ps, more than the capturing clock's period of $period ps"
+    fail [format "%s: bounded to %.1f ps, more than the capturing clock's period of %.1f ps" $label $required $period]
   }
 }
 
@@ -354,24 +354,32 @@ if {$mode eq "func" && $corner eq "ss" && [catch {
     }
     set path [worst "$name enable" max -to $enable]
     if {![dict size $path]} continue
-    lappend gate_rows [list [dict get $path slack] $name [get_full_name [dict get $path start]]]
+    lappend gate_rows [list [dict get $path slack] $name [get_full_name [dict get $path start]] $path]
   }
   if {![llength $gate_rows]} {
     error "no clock gate enable path"
   }
-  set threshold [expr {[info exists ::env(ENABLE_LIST_BELOW)] ? $::env(ENABLE_LIST_BELOW) : 89.0}]
+  # an enable with less slack than the period's excess over 800 ps would miss at 1.25 GHz:
+  # 88.8 ps at 888.8 ps, 0 at 800 ps
+  set mc_period [expr {[get_property [get_clocks mc_clk] period] * 1.0}]
+  set threshold [expr {[info exists ::env(ENABLE_LIST_BELOW)] ? $::env(ENABLE_LIST_BELOW) : max(0.0, $mc_period - 800.0)}]
   set below 0
   report ""
   report [format "clock gates at %s: worst enable path of each of %d gates, worst first (ps)" $corner [llength $gate_rows]]
   report [format "%9s  %-44s %s" slack gate startpoint]
+  set rank 0
   foreach row [lsort -real -index 0 $gate_rows] {
-    lassign $row slack name start
+    lassign $row slack name start path
     report [format "%9.1f  %-44s %s" $slack $name $start]
     if {$slack < $threshold} {
       incr below
     }
+    # the three least enable paths are given in full with the paths below
+    if {[incr rank] <= 3} {
+      lappend kept [list "enable of $name" setup $path]
+    }
   }
-  report [format "clock gates with an enable slack below %.1f ps: %d" $threshold $below]
+  report [format "clock gates with an enable slack below %.1f ps (a miss at 800 ps): %d" $threshold $below]
 } message]} {
   fail "clock gate table: $message"
 }
