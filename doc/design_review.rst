@@ -6,7 +6,9 @@ written. The first round worked through the original plan (strip pairs, a
 holding store and four lanes). The second round worked through this
 specification, which replaces the strip pairs by six filter columns per strip.
 A third round read the original plan again after the RTL freeze and raised
-three cases on resets and latency; each was run on the frozen design.
+three cases on resets and latency; each was run on the frozen design. A
+fourth round (DR-17 to DR-20) read the plan's section on the 1.25 GHz speed
+grade.
 Each row gives the failing case, its severity, what was done, and the test or
 run that covers it. The first round's rows keep the plan's numbers (DR-1 to
 DR-16). Bench runs are named by their plusargs (``test=NAME``).
@@ -199,6 +201,45 @@ Third round
      - minor
      - already handled: every piece passes the same BIO pipeline and affine subblocks are held to the same count; the bench requires exactly 33 for every subblock, and the smallest block is 8 wide (two strips)
      - ``test=large`` latency by type
+
+Fourth round: the 1.25 GHz speed grade
+---------------------------------------
+
+The plan's section on the 1.25 GHz speed grade was reviewed against release
+1.0's layout (run R08) before the new grade was laid out. Figures at 800 ps
+on R08 come from the worst-path record (``make worst-paths``) of the R08
+layout timed with the 1.25 GHz constraints; figures of the new grade come
+from its routed layouts (runs R10 and R11).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 20
+
+   * - row
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - DR-17
+     - a clock gate is clocked about 167 ps before its registers and needs more setup than a flop, so an enable path has about 454 ps at 800 ps; at 888.8 ps two enables had less than 89 ps (``u_affine.u_clock_gate`` from ``u_scheduler.state[0]``, +49.1 ps, through two slew-repair buffers; ``u_window.u_pipeline_gate`` from ``u_window.row_select[2]``, +61.3 ps), and the R08 layout at 800 ps misses both (-39.7 and -27.5 ps)
+     - serious (1.25 GHz)
+     - faster cells: the 1.25 GHz grade is synthesized, placed and repaired at 800 ps with the gates' early clock in the timer, which maps and sizes the enable cones for it; no RTL change and no latency change. At 800 ps in R11's closed database the worst enables of those gates have +143.5 and +140.3 ps and the output FIFO's port gate (``pred_ready``, +41.7 ps on R08 at 800 ps) +123.6 ps; the leakage ECO, which moves cells with slack to RVT, leaves +132.3, +53.5 and +79.9 ps in the delivered database, and no enable misses
+     - clock gate table of the worst-path record (every gate's worst enable path), before (R08 at 888.8 and 800 ps) and after (R10, R11); sign-off's slack check
+   * - DR-18
+     - the least write setup at 800 ps is on the list-0 stores (+4.7 ps on ``u_list0_store_a.addr_in[5]`` for R08 timed at 800 ps), which a later window target does not help; release 1.0's derivation left out read hold at SS (32 ps)
+     - serious (1.25 GHz)
+     - both groups derived again for the 1.25 GHz grade from its own routed paths (R10), with read and write setup at SS and read and write hold at SS and FF. Synthesis and repair at 800 ps left store write setup at +119 ps, so write setup no longer binds; read hold at SS and write hold at FF do, and both groups move earlier, not later as the plan first estimated. Targets -84 ps (windows) and -125 ps (stores) in the tree script's measure; the delivered R11 database's least macro margins are 47.0 ps (window write hold at FF) and 48.4 ps (store read hold at SS), against 39.7 ps in R10 and 32 ps in release 1.0 (BANCHORY-MC specification, Clock tree)
+     - macro tables of the worst-path record at SS and FF, per macro, in both grades (R08, R10, R11 and the release run)
+   * - DR-19
+     - a stage added to the shared RTL moves the 1.125 GHz grade's latency from 33 to 34 while the SoC schedules at 33; the locked bench follows the model and would pass
+     - serious
+     - no stage was added: the 1.25 GHz grade closed at 800 ps with the RTL of release 1.0, so both grades have ``LATENCY`` = 33; the interface and integration documents give the latency of each grade, and a stage needed by one grade only would be that grade's setting (BANCHORY-MC specification, Fixed latency)
+     - sign-off's bench check and latency goal in each grade's configuration: the bench's figure ``bench_list1_latency_cycles`` is 33 in both, equal to each grade's table
+   * - DR-20
+     - ``presetn`` reaches the first stage of ``u_apb_alive_sync`` on ``mc_clk`` and was bounded to the ``pclk`` period (4,984 ps required, 4,747.5 ps slack on R08), though the constraints state one period of the capturing clock
+     - minor
+     - every reset path is bounded to one period of its capturing clock: ``mc_rst_n`` and ``presetn`` to ``mc_clk`` registers by the ``mc_clk`` period, ``presetn`` to ``pclk`` registers by the ``pclk`` period, in both grades; ``mc_rst_n`` reaches no ``pclk`` register
+     - reset rows of the worst-path record, which fail where a bound exceeds the capturing clock's period (seen to fail on R08 with release 1.0's constraints); sign-off's constrained and exceptions checks
 
 The BIO arithmetic (4x4 window, filtered border, ``vx`` and ``vy`` limited to
 ±32) is the specification's own shift-based form. It was not compared with

@@ -18,7 +18,7 @@ while their domain is in reset.
 =================  ====  =====  ======================================================
 port               dir   bits   function
 =================  ====  =====  ======================================================
-``mc_clk``         in    1      main clock, 1.125 GHz
+``mc_clk``         in    1      main clock, 1.125 GHz or 1.25 GHz by speed grade
 ``mc_rst_n``       in    1      main reset, active low, asynchronous
 ``cmd_valid``      in    1      command beat valid
 ``cmd_ready``      out   1      command beat accepted
@@ -177,8 +177,8 @@ bi-predicted block, the only list otherwise). With ``pred_ready`` held high,
 the first beat of that subblock is valid exactly ``LATENCY`` cycles after the
 pulse, for every kind of piece: affine subblocks reach their first 4x4 block
 earlier than translational ones, and the unit delays them to
-the same count. ``LATENCY`` is 33 and the
-specification's limit is 60. With the 32-entry output FIFO the latency stays
+the same count. ``LATENCY`` is 33 in both speed grades (Speed grades) and
+the specification's limit is 60. With the 32-entry output FIFO the latency stays
 exact up to 56 cycles; a longer pipeline would need a deeper FIFO. While ``pred_ready`` is low, beats wait and the fixed latency is
 not kept.
 
@@ -189,6 +189,29 @@ With the cache returning a row in every cycle and ``pred_ready`` high, a
 stream of bi-predicted 16x16 blocks (translational, with or without BIO or
 BGC) takes 200 cycles per block, and of affine 16x16 blocks 240. The
 specification's limit for any bi-predicted 16x16 block is 260.
+
+Speed grades
+------------
+
+The block comes in two speed grades with the same ports, pins, registers,
+behaviour and latency. What differs at the interface:
+
+==================================  ====================  ====================
+item                                1.125 GHz grade       1.25 GHz grade
+==================================  ====================  ====================
+``mc_clk`` period                   888.8 ps              800 ps
+``cmd_*`` budget outside the block  444 ps (50%)          400 ps (50%)
+``ref_req_*``, ``ref_row_*``        356 ps (40%)          320 ps (40%)
+``pred_*``                          400 ps (45%)          360 ps (45%)
+``LATENCY``                         33 cycles             33 cycles
+bi-predicted 16x16 interval         240 cycles (affine),  the same cycles
+                                    200 (translational)
+interval at the grade's clock       213 ns (affine)       192 ns (affine)
+==================================  ====================  ====================
+
+``pclk``, the APB budgets and the scan shift clocks are the same in both
+grades. Power, supply drop and the views of each grade are in the
+integration notes (BANCHORY-MC integration notes, Speed grades).
 
 Registers
 ---------

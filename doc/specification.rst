@@ -8,7 +8,10 @@ with bi-directional optical flow (BIO) or corrects it with bi-directional
 gradient correction (BGC), and sends 10-bit prediction samples to
 reconstruction. Two units in the SoC together cover 8K at 60 frames/s, about
 one luma sample per cycle each. The block is hardened flat on ASAP7 as
-``banchory_mc`` and closed at 1.125 GHz on ``mc_clk``.
+``banchory_mc`` in two speed grades built from the same sources: 1.125 GHz
+(release 1.0) and 1.25 GHz, for an SoC that clocks its decoding pipes
+faster. The grades are the same block to the top level: the same ports, pin
+positions, macros, outline, keep-out, layers and supply straps.
 
 What is seen at the ports and registers is given in the interface document
 (BANCHORY-MC interface). This document gives the processing, the targets, the
@@ -17,28 +20,41 @@ structure and the physical plan.
 Targets
 -------
 
-=============================  ===============================================================
-item                           target
-=============================  ===============================================================
-``mc_clk``                     888.8 ps, met at SS (0.63 V, 100 C) with 5% OCV; hold at SS and FF
-``pclk``                       5 ns, asynchronous to ``mc_clk``
-scan shift                     10 ns on both clocks
-uncertainty                    27 ps setup, 8 ps hold, every mode
-command inputs and outputs     444 ps against ``mc_clk``
-reference request and rows     356 ps against ``mc_clk``
-prediction port                400 ps against ``mc_clk``
-APB                            50% of the ``pclk`` period
-modes                          ``func`` and ``shift``, full scan, clock gates in every unit
-outline                        width 1.2 times height, 54% starting utilization
-keep-out                       20 x 20 um at the northeast corner, only M6 and M7 above it
-pin edges                      command, request, rows west; prediction east; APB, scan north
-routing layers                 M1 to M7
-static IR drop                 3% per rail, each macro counted at 3 mW
-Vt mix                         SLVT at most 35% of cells after every stage, RVT at least 35% at delivery
-bi-predicted 16x16 block       at most 260 cycles in a sustained stream
-fixed latency                  at most 60 cycles from ``pred_sched`` to the subblock's first beat
-cells                          about 50,000 planned, at most 100,000 by the sign-off limit
-=============================  ===============================================================
+=============================  ===========================================  ===========================================
+item                           1.125 GHz grade                              1.25 GHz grade
+=============================  ===========================================  ===========================================
+``mc_clk``                     888.8 ps at SS (0.63 V, 100 C), 5% OCV       800 ps at SS, 5% OCV
+                               (10% on the typical-only macro view);        (10% on the macro view);
+                               hold at SS and FF                            hold at SS and FF
+``pclk``                       5 ns, asynchronous to ``mc_clk``             the same
+scan shift                     10 ns on both clocks                         the same
+uncertainty                    27 ps setup, 8 ps hold, every mode           the same
+command inputs and outputs     444 ps (50%) against ``mc_clk``              400 ps (50%)
+reference request and rows     356 ps (40%) against ``mc_clk``              320 ps (40%)
+prediction port                400 ps (45%) against ``mc_clk``              360 ps (45%)
+APB                            50% of the ``pclk`` period                   the same
+modes                          ``func`` and ``shift``, full scan, clock     the same
+                               gates in every unit
+outline                        width 1.2 times height, 54% starting         the 1.125 GHz grade's outline,
+                               utilization; 210.6 x 175.5 um                210.6 x 175.5 um
+keep-out                       20 x 20 um at the northeast corner, only     the same
+                               M6 and M7 above it
+pin edges                      command, request, rows west; prediction      the same pins at the same places
+                               east; APB, scan north
+routing layers                 M1 to M7                                     the same
+static IR drop                 3% per rail, each macro counted at 3 mW      3% per rail, each macro at 3.4 mW
+Vt mix                         SLVT at most 35% of cells after every        the same
+                               stage, RVT at least 35% at delivery
+bi-predicted 16x16 block       at most 260 cycles in a sustained stream     the same, in cycles
+fixed latency                  at most 60 cycles from ``pred_sched`` to     the same limit; ``LATENCY`` is
+                               the subblock's first beat; ``LATENCY``       33 in this grade too (Fixed
+                               is 33 and stays 33                           latency)
+cells                          about 50,000 planned, at most 100,000 by     the same
+                               the sign-off limit
+leakage recovery               an ECO on the closed database, no setup or   the same, on the grade's own
+                               hold miss, TT leakage below the closed       closed database
+                               design's
+=============================  ===========================================  ===========================================
 
 Processing
 ----------
@@ -269,11 +285,24 @@ translational subblock. An affine subblock's first block is complete two rows
 earlier, and the gradient and BIO unit holds it for the difference. The limit
 is 60, and the spare cycles are for stages that timing closure may add.
 
+Both speed grades have 33. The 1.125 GHz grade keeps 33 because the SoC
+schedules its residual add against that figure of release 1.0. The 1.25 GHz
+grade closed at 800 ps without a stage added (runs R10 and R11), so it uses
+the same RTL and model and publishes 33 as well. A stage that only the
+faster grade needed would be that grade's own setting, given in its design
+description and read by the RTL and the reference model alike, and its
+latency would be published in that grade's interface and integration tables;
+up to 56 stays exact with the 32-entry output FIFO.
+
 Clocks, resets and modes
 ------------------------
 
 ``mc_clk`` clocks all but the APB register file, which runs on ``pclk``. The
-clocks are asynchronous. ``CTRL`` crosses from ``pclk`` to ``mc_clk`` by a
+clocks are asynchronous. ``mc_clk`` has 888.8 ps in the 1.125 GHz grade and
+800 ps in the 1.25 GHz grade; ``pclk`` and the shift clocks are the same in
+both. The constraints take the grade as a setting (``MC_GRADE``, 1125 or
+1250), which sets the ``mc_clk`` period and the port budgets that are shares
+of it, and nothing else. ``CTRL`` crosses from ``pclk`` to ``mc_clk`` by a
 request and acknowledge handshake through two-stage synchronizers, with the
 data held while the request is up; the status registers cross the other way
 in the same manner. Each domain's reset state reaches the other through a
@@ -292,6 +321,14 @@ are ANDed with the pin and with the synchronizer's output: they drop at once
 when the pin falls and rise only with the logic. The ``mc_clk`` side learns of
 an APB reset from the same pair, so it holds ``cmd_ready`` low within a few
 cycles of ``presetn`` falling.
+
+The reset pins are timed only so that each synchronizer's first stage is a
+checked endpoint, and every path from a reset pin is bounded to one period of
+the clock that captures it. ``presetn`` reaches, besides its own domain, the
+first stage of ``u_apb_alive_sync`` (the ``mc_clk`` side's view of the APB
+reset), so that path is bounded to the ``mc_clk`` period in both grades;
+``mc_rst_n`` reaches no ``pclk`` register. The gated valid and ready outputs
+are bounded to two ``mc_clk`` periods from ``mc_rst_n``.
 
 In ``shift`` mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run at
 100 MHz. ``scan_en`` drives the test enable of every clock gate and
@@ -337,6 +374,53 @@ earlier than about 140 ps before the mean (two buffers after its second
 level). Their target is -135 ps, where the least margin is write hold at
 about 78 ps, and hold repair can add to it.
 
+The 1.25 GHz grade's targets were derived again from its own first routed
+layout (run R10, targets -72 ps for the windows and -91 ps for the stores,
+the plan's first estimates), now with all four margins: read and write setup
+at SS, and read and write hold at SS and FF. A group that moves later by
+``d`` at SS gains ``d`` of write setup and read hold at SS, loses ``d`` of
+read setup and write hold at SS, and at FF loses 0.59 ``d`` of write hold and
+gains 0.59 ``d`` of read hold. The least margin of each group in R10, routed
+and derated as the worst-path record times it:
+
+=========================  ==========  ==========  ==========  ==========  ==========  ==========
+group, R10 figure (ps)     offset SS   read setup  read hold   write       write hold  read hold
+                                       SS          SS          setup SS    FF          FF
+=========================  ==========  ==========  ==========  ==========  ==========  ==========
+window macros (four)       -96         553         60.5        155         39.7        115
+list-0 stores (two)        -129        347         75.1        119         42.3        120
+=========================  ==========  ==========  ==========  ==========  ==========  ==========
+
+Synthesis and repair at 800 ps gave the store write paths 119 ps, so write
+setup, which the plan expected to bind at about 5 ps, does not; read setup
+and write hold at SS have hundreds of picoseconds. What binds is read hold at
+SS against write hold at FF. They balance at ``d`` = -13 ps for the windows
+(about 47 ps each) and -21 ps for the stores (about 54 ps each), so both
+groups move earlier: routed offsets of about -109 ps and -150 ps. The tree
+script's measure (placement parasitics, no derates) read both groups about
+25 ps later than the routed, derated offsets in R10, so the 1.25 GHz targets
+are -84 ps (windows) and -125 ps (stores) in that measure. The 1.125 GHz
+grade keeps release 1.0's targets (-95 ps and -135 ps). Both grades' targets
+stand in the flow's per-grade settings (``flow/grades.tcl``).
+
+In the 1.25 GHz layout of run R11 the windows came out at -99 to -101 ps and
+the stores at -157 to -159 ps (routed, derated). The delivered database's
+least margins are 47.0 ps of window write hold at FF and 48.4 ps of store
+read hold at SS, against 39.7 ps in R10 and 32 ps in release 1.0. The
+per-macro figures of both grades at SS and FF are in the run records.
+
+The tree script may miss a target by up to 25 ps. The tree's nets reach a
+macro group at arrivals 10 to 50 ps apart (the candidates that the script
+lists), so it cannot hit a target exactly; it keeps the closest of the ten
+nets nearest in estimate and stops above 25 ps, half the widest spacing. A
+miss of 25 ps moves a hold margin at SS by 25 ps and at FF by 15 ps, which
+leaves the derived margins positive in both grades. The routed, derated
+offset then lands a further 20 to 35 ps earlier than the script's measure
+(R08: windows -95 ps target, -108 ps in the own clock report without
+derates, -130 ps in the worst-path record; R11: -79 ps achieved, -99 ps
+routed), which is why the 1.25 GHz targets were set in the script's measure
+from R10's routed figures.
+
 Each group has a trunk buffer at the centre of its clock pins, which drives
 a buffer beside each macro's clock pin, so that the wires into the 25 fF
 pins stay under 2 um. The clock tree script finds the macros by query,
@@ -346,6 +430,11 @@ come closest. It stops if a group misses its target by more than 25 ps.
 
 Floorplan
 ---------
+
+Both speed grades use the floorplan below unchanged: outline, macro
+places and orientations, pins, keep-out, power grid and supply pins, and the
+decoupling plan. Only the netlist placed in it differs, since each grade is
+synthesized and repaired at its own period.
 
 The die is 1.2 times as wide as tall and was fixed at RTL freeze from the
 synthesis of the frozen RTL (run R05). Its 10,110 um2 of cells and the six
