@@ -400,8 +400,13 @@ groups move earlier: routed offsets of about -109 ps and -150 ps. The tree
 script's measure (placement parasitics, no derates) read both groups about
 25 ps later than the routed, derated offsets in R10, so the 1.25 GHz targets
 are -84 ps (windows) and -125 ps (stores) in that measure. The 1.125 GHz
-grade keeps release 1.0's targets (-95 ps and -135 ps). Both grades' targets
-stand in the flow's per-grade settings (``flow/grades.tcl``).
+grade keeps release 1.0's targets (-95 ps and -135 ps), which were not
+derived again. Both grades' targets stand in the flow's per-grade settings
+(``flow/grades.tcl``). With the 1.125 GHz grade's new netlist (synthesized
+with the reset bounds of release 1.1) its store group came out at -184 ps
+routed, and store read hold at SS fell to 26.9 ps, below release 1.0's 32 ps
+(run R11); deriving that grade's targets by the method above would move
+the stores later.
 
 In the 1.25 GHz layout of run R11 the windows came out at -99 to -101 ps and
 the stores at -157 to -159 ps (routed, derated). The delivered database's
