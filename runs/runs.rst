@@ -1,15 +1,16 @@
 Runs
 ====
 
-Each row is one layout run of the full design, with the figures of the
-flow's own reports at SS (setup) and FF (hold), and of the whole sign-off
-where one ran. A record of each run that decided something stands beside
+Each row is one layout run of the full design in one speed grade, with the
+figures of the flow's own reports at SS (setup) and FF (hold), and of the
+sign-off where one ran. A record of each run that decided something stands beside
 this table.
 
 .. list-table::
    :header-rows: 1
 
    * - run
+     - grade
      - commit
      - stage reached
      - setup WNS
@@ -20,6 +21,7 @@ this table.
      - cell area, utilization
      - record
    * - R01
+     - 1.125 GHz
      - 7dff706
      - clock tree, stopped
      - -2,122 ps
@@ -30,6 +32,7 @@ this table.
      - 21,505 um2, 60%
      - ``R01_first_layout.rst``
    * - R02
+     - 1.125 GHz
      - 1fb2bc6
      - GDS, whole sign-off
      - +19.2 ps (sign-off +22.6)
@@ -40,6 +43,7 @@ this table.
      - 21,596 um2, 60%
      - ``R02_first_closure.rst``
    * - R03
+     - 1.125 GHz
      - a180dae
      - leakage ECO on R02 and R04
      - +10.3 ps after recovery
@@ -50,6 +54,7 @@ this table.
      - unchanged
      - ``R03_leakage_recovery.rst``
    * - R04
+     - 1.125 GHz
      - 15e799e
      - GDS, whole sign-off stopped at 45 min
      - +35.2 ps
@@ -60,6 +65,7 @@ this table.
      - 21,752 um2, 60%
      - ``R04_reset_entry.rst``
    * - R05
+     - 1.125 GHz
      - 65c6a5c
      - GDS, both whole sign-offs stopped at 30 min
      - +24.0 ps
@@ -70,6 +76,7 @@ this table.
      - 21,598 um2, 60%
      - ``R05_hold_buffer_slew.rst``
    * - R06
+     - 1.125 GHz
      - f65792c
      - GDS, SIGNOFF PASS in both configurations
      - +24.0 ps (sign-off +29.9; +16.4 after recovery)
@@ -80,6 +87,7 @@ this table.
      - 21,598 um2, 60%
      - ``R06_delivery.rst``
    * - R07
+     - 1.125 GHz
      - 069fbb6
      - R06 layout rebuilt unchanged, SIGNOFF PASS in both configurations
      - sign-off +29.9 ps; +16.4 ps after recovery
@@ -91,6 +99,7 @@ this table.
      - ``R07_extended_bench.rst``
 
    * - R08
+     - 1.125 GHz
      - 616a85c
      - GDS, SIGNOFF PASS in both configurations
      - +27.5 ps (sign-off +34.6; +14.9 after recovery)
@@ -101,6 +110,7 @@ this table.
      - 21,606 um2, 60%
      - ``R08_macro_clocks.rst``
    * - R09
+     - 1.125 GHz
      - 9fd78dc
      - release 1.0: R08 rebuilt from a fresh clone, SIGNOFF PASS in both configurations with the release bars
      - +27.5 ps (sign-off +34.6; +14.9 after recovery)
@@ -110,6 +120,50 @@ this table.
      - 0 router, 0 deck beyond the stock markers
      - 21,606 um2, 60%
      - ``R09_release_1_0.rst``
+   * - R10
+     - 1.25 GHz
+     - 0cd8f10 and the grade setting (uncommitted)
+     - GDS; sign-off timing checks passed, audit stopped
+     - +22.0 ps
+     - 0
+     - +5.6 ps
+     - 0
+     - 0 router
+     - 21,593 um2, 60%
+     - ``R10_first_1250.rst``
+   * - R10
+     - 1.125 GHz
+     - 0cd8f10 and the grade setting (uncommitted)
+     - GDS
+     - +24.9 ps
+     - 0
+     - +6.2 ps
+     - 0
+     - 0 router
+     - not kept
+     - ``R10_first_1250.rst``
+   * - R11
+     - 1.125 GHz
+     - 79a72e6
+     - GDS, views; record sign-offs (13 checks) passed in both configurations
+     - +22.9 ps (sign-off +28.3; +13.4 after recovery)
+     - 0
+     - +6.3 ps (sign-off +5.5; +5.4 after recovery)
+     - 0
+     - 0 router
+     - 21,634 um2, 60%
+     - ``R11_both_grades.rst``
+   * - R11
+     - 1.25 GHz
+     - 79a72e6, last stages 529a7dd
+     - GDS, views; record sign-offs (13 checks) passed in both configurations
+     - +12.7 ps (sign-off +16.8; +16.8 after recovery)
+     - 0
+     - +7.2 ps (sign-off +7.1; +7.4 after recovery)
+     - 0
+     - 0 router
+     - 21,800 um2, 60%
+     - ``R11_both_grades.rst``
 
 Synthesis of the array at four and five lanes, which set ``LANES``, is
 recorded in ``lane_count.rst``.
