@@ -118,8 +118,11 @@ power, TT workload     66.29 mW    66.10 mW     74.75 mW    74.56 mW
 leakage, TT workload   0.8745 mW   0.8561 mW   0.9126 mW   0.8945 mW
 =====================  ==========  ==========  ==========  ==========
 
-The ECO goals were set from the closed designs' leakage (0.874 and
-0.912 mW). The constraint audits (sdc, constrained, exceptions) took about
+The four record runs first ran side by side with a worst-path report. When
+the machine's free memory fell to 0.6 GB, the report and the 1.125 GHz ECO's
+record run were stopped; that run was started again 20 minutes later,
+without the bench. The ECO goals
+were set from the closed designs' leakage (0.874 and 0.912 mW). The constraint audits (sdc, constrained, exceptions) took about
 50 minutes of each run. Leakage by flavour and class, before and after each
 grade's recovery (``scripts/leakage_workload.py`` on these runs' per-instance
 power):
