@@ -433,6 +433,29 @@ measures the arrival at every net of the built tree, connects the trunk to
 the nets nearest the target in turn and keeps the one whose macro arrivals
 come closest. It stops if a group misses its target by more than 25 ps.
 
+Flow settings by grade
+~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's per-grade settings (``flow/grades.tcl``) hold only what differs:
+
+============================  ===================  ===================  ==========================================
+setting                       1.125 GHz grade      1.25 GHz grade       reason
+============================  ===================  ===================  ==========================================
+window macro clock target     -95 ps               -84 ps               derived from each grade's routed macro
+                                                                        paths (Clock tree)
+store macro clock target      -135 ps              -125 ps              the same
+============================  ===================  ===================  ==========================================
+
+Everything else is the same in both grades, because the same settings met
+both: synthesis at the grade's period with RVT, LVT and SLVT cells (the
+synthesis maps for the period it reads, so the faster grade takes more LVT
+and SLVT by itself and stays under the 35% SLVT limit, at most 11.6% in run
+R11); repair margins of 10 ps setup and 5 ps hold at the clock tree, 5 and
+5 ps at global route, and 0 and 5 ps in the routed timing ECO, which repairs
+only where setup misses or extracted hold is under 5 ps; the slew margins;
+the leakage ECO's rule (a swap to RVT stands if no slack falls below zero);
+placement density and the decoupling plan.
+
 Floorplan
 ---------
 
