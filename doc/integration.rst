@@ -2,7 +2,10 @@ BANCHORY-MC integration notes
 =============================
 
 BANCHORY-MC is delivered as one hardened block, ``banchory_mc``, for each of
-the SoC's two decoding pipes. These notes give what the top level needs to
+the SoC's two decoding pipes, in two speed grades: 1.125 GHz (release 1.0)
+and 1.25 GHz. The grades are the same block to the top level: the same
+ports, pin positions, six macros, outline, keep-out, layers and supply
+straps, so the SoC floorplan is the same for either. These notes give what the top level needs to
 place, connect, time, power and test it. The behaviour at the ports is in the
 interface document (BANCHORY-MC interface), and the processing and plan in the
 specification (BANCHORY-MC specification). Figures name the run that made
@@ -11,9 +14,10 @@ them; runs are recorded in ``runs/``.
 Hand-off views
 --------------
 
-``make`` builds every view from the repository into ``build/views/``, from
-the database after the leakage-recovery ECO, which is the signed-off
-delivery:
+``make`` builds every view of each grade from the repository into
+``build/1125/views/`` and ``build/1250/views/``, from that grade's database
+after its leakage-recovery ECO, which is the signed-off delivery. Each grade
+has the same set of files:
 
 =====================================  ==========================================================
 file                                   content
@@ -49,6 +53,36 @@ Each view is checked as follows.
 
 The window and store macros have only a typical timing view. Every figure
 that involves a path through them, and their power, is an estimate.
+
+Speed grades
+------------
+
+Figures of each grade's delivered database (after its leakage ECO): power,
+leakage and drop on the workload at TT from the sign-offs of run R12, the
+mean arrivals from the grade's constraints views and the threshold shares
+from the flow's report of the same layout:
+
+=====================================  ======================  ======================
+item                                   1.125 GHz grade         1.25 GHz grade
+=====================================  ======================  ======================
+``mc_clk`` period                      888.8 ps                800 ps
+``cmd_*``, ``ref_*``, ``pred_*``       444, 356, 400 ps        400, 320, 360 ps
+budgets
+``LATENCY``                            33 cycles               33 cycles
+power on the workload                  66.10 mW                74.56 mW
+of which the six macros                37.1 mW                 41.5 mW
+leakage                                0.856 mW                0.895 mW
+each macro in the drop analysis        3.0 mW                  3.4 mW
+static drop (limit 3%)                 1.49% (10.5 mV)         1.55% (10.9 mV)
+``mc_clk`` mean register arrival,      336 / 253 / 205 ps      326 / 243 / 196 ps
+SS / TT / FF
+cells, SLVT / LVT / RVT                6.9 / 13.8 / 79.2%      9.3 / 18.3 / 72.4%
+views                                  ``build/1125/views/``   ``build/1250/views/``
+=====================================  ======================  ======================
+
+The 1.25 GHz grade draws more power because it switches more often, and
+because its netlist, synthesized and repaired at 800 ps, holds more LVT and
+SLVT cells and 2,230 more hold buffers than the 1.125 GHz grade's.
 
 Outline and pins
 ----------------
@@ -89,46 +123,52 @@ Inside, M5 and M6 straps at a 5.4 um pitch carry the supply down to the M1
 and M2 rails, and M5 straps cross each macro to reach its M4 supply pins.
 
 The specification allows the block 3% of static drop from the M8 crossings,
-with each macro counted at 3 mW. The delivered layout drops 1.67%
-(11.7 mV) on the workload's power (run R08). The SoC's grid takes its own
-share above the crossings. Dynamic drop was not analysed. The block holds
-31.2 pF of decoupling cells beside its clock buffers and in its filter and
-BIO arrays (BANCHORY-MC specification, Floorplan).
-
-Power on the workload at TT is 66.5 mW after the leakage ECO, of which
-37.1 mW is the six macros by their typical-only view (an estimate) and
-0.85 mW is leakage (run R08).
+with each macro counted at 3 mW in the 1.125 GHz grade and 3.4 mW in the
+1.25 GHz grade. The delivered layouts drop 1.49% (10.5 mV) in the
+1.125 GHz grade and 1.55% (10.9 mV) in the 1.25 GHz grade on the workload's
+power (run R12). The SoC's grid takes its own
+share above the crossings. Dynamic drop was not analysed. Each grade holds
+about 31 pF of decoupling cells beside its clock buffers and in its filter
+and BIO arrays (BANCHORY-MC specification, Floorplan). Power on the workload
+at TT is in the Speed grades table; the macros' share is an estimate from
+their typical-only view.
 
 Clocks and port budgets
 -----------------------
 
-``mc_clk`` (888.8 ps) and ``pclk`` (5 ns) are asynchronous. Port budgets
+``mc_clk`` (888.8 ps in the 1.125 GHz grade, 800 ps in the 1.25 GHz grade)
+and ``pclk`` (5 ns) are asynchronous. Port budgets
 count from the mean arrival of each clock at the block's registers, so the
 top level balances its own registers to that arrival. The timing views
 include the block's insertion delay, and the constraints files give the
 arrivals as numbers.
 
-==========  ===============  ===============  ===============
-clock       SS               TT               FF
-==========  ===============  ===============  ===============
-``mc_clk``  325 ps           241 ps           193 ps
-``pclk``    111 ps           81 ps            64 ps
-==========  ===============  ===============  ===============
+=====================  ===============  ===============  ===============
+clock, grade           SS               TT               FF
+=====================  ===============  ===============  ===============
+``mc_clk``, 1.125 GHz  336 ps           253 ps           205 ps
+``mc_clk``, 1.25 GHz   326 ps           243 ps           196 ps
+``pclk``, 1.125 GHz    97 ps            70 ps            55 ps
+``pclk``, 1.25 GHz     112 ps           82 ps            65 ps
+=====================  ===============  ===============  ===============
 
-These are sign-off's mean arrivals at the registers of the delivered layout
-(run R08), midway between early and late. Register skew is 23.5 ps at SS.
-The six macros are clocked 108 to 141 ps ahead of the registers by design
-(BANCHORY-MC specification, Clock tree) and are not sinks of these means.
+These are the mean arrivals at the registers of the delivered layouts, as
+the constraints views give them (run R12), midway between early and late.
+The six macros are clocked ahead of the registers by design, by targets
+that differ by grade (BANCHORY-MC specification, Clock tree), and are not
+sinks of these means.
 
-=====================================  ==========  ===========================
-ports                                  clock       budget outside the block
-=====================================  ==========  ===========================
-``cmd_*``                              ``mc_clk``  444 ps
-``ref_req_*``, ``ref_row_*``           ``mc_clk``  356 ps
-``pred_*``                             ``mc_clk``  400 ps
-``apb_*``                              ``pclk``    2.5 ns
-``scan_*`` (``shift`` only)            both        5 ns
-=====================================  ==========  ===========================
+=====================================  ==========  ===============  ===============
+ports                                  clock       1.125 GHz        1.25 GHz
+=====================================  ==========  ===============  ===============
+``cmd_*``                              ``mc_clk``  444 ps           400 ps
+``ref_req_*``, ``ref_row_*``           ``mc_clk``  356 ps           320 ps
+``pred_*``                             ``mc_clk``  400 ps           360 ps
+``apb_*``                              ``pclk``    2.5 ns           2.5 ns
+``scan_*`` (``shift`` only)            both        5 ns             5 ns
+=====================================  ==========  ===============  ===============
+
+The columns give the budget outside the block in each grade.
 
 A budget is the time that the top level may spend outside the block: from
 the mean clock arrival to an input, or from an output to the mean clock
@@ -145,24 +185,27 @@ own corner loaded, so the fast view carries fast delays.
 
 The views carry the derates on the input setup arcs but not the 27 ps setup
 uncertainty, and their clock-to-output arcs carry neither. For a few ports of
-each interface, the SS view was compared with the same ports timed on the
-delivered layout under the project's constraints (``make liberty-ports``,
-run R08, ``runs/excerpts/liberty_ports.txt``):
+each interface, each grade's SS view was compared with the same ports timed
+on its delivered layout under the project's constraints (``make
+liberty-ports``, run R11, ``runs/excerpts/liberty_ports.txt`` and
+``runs/excerpts/liberty_ports_1250.txt``):
 
-==========================  ================  ===============================
-figure                      view against      view against timing without
-                            the layout        derates and uncertainty
-==========================  ================  ===============================
-input setup, 11 ports       27 ps shorter     9 to 39 ps longer
-clock to output, 10 ports   15 to 32 ps       within 1.7 ps
-                            shorter
-==========================  ================  ===============================
+==========================  ================  ================  ===============================
+figure                      1.125 GHz view    1.25 GHz view     either view against timing
+                            against the       against the       without derates and
+                            layout            layout            uncertainty
+==========================  ================  ================  ===============================
+input setup, 11 ports       27 ps shorter     27 ps shorter     9 to 41 ps longer
+clock to output, 10 ports   14 to 36 ps       15 to 35 ps       within 2.5 ps
+                            shorter           shorter
+==========================  ================  ================  ===============================
 
 The top level must therefore apply its own uncertainty to the block's
 inputs and its own derates to the block's outputs, as it does for its own
-cells. The ports with the least margin at SS are ``pred_ready`` (22 ps of
-setup slack after the leakage ECO, against the 400 ps budget) and
-``pred_data`` (144 ps).
+cells. The ports with the least margin at SS are ``pred_ready`` (setup slack
+after the leakage ECO: 36.5 ps against the 400 ps budget in the 1.125 GHz
+grade, 26.4 ps against 360 ps in the 1.25 GHz grade) and ``pred_data``
+(68.4 ps and 47.6 ps).
 
 Crossings and exceptions
 ------------------------
@@ -170,9 +213,12 @@ Crossings and exceptions
 Every crossing between the two clocks goes through a two-stage synchronizer
 or is held data qualified by one. The constraints bound these paths to one
 ``mc_clk`` period with ``set_max_delay -ignore_clock_latency`` and drop their
-hold checks. ``mc_rst_n`` and ``presetn`` are bounded to one period of their
-own clock, their hold checks are dropped because the synchronizers time
-their release, and the path from ``mc_rst_n`` to the four gated valid and
+hold checks. Every path from ``mc_rst_n`` or ``presetn`` is bounded to one
+period of the clock that captures it: ``presetn`` into the first stage of
+``u_apb_alive_sync`` (the ``mc_clk`` side's view of the APB reset) by the
+``mc_clk`` period of the grade, and into its own domain by the ``pclk``
+period; ``mc_rst_n`` reaches only ``mc_clk`` registers. Their hold checks are
+dropped because the synchronizers time their release, and the path from ``mc_rst_n`` to the four gated valid and
 ready outputs is bounded to two ``mc_clk`` periods. The top level needs no
 exception of its own for the block beyond treating the two clocks as
 asynchronous.
@@ -194,11 +240,13 @@ Latency and throughput
 ----------------------
 
 ``LATENCY`` is 33 ``mc_clk`` cycles from ``pred_sched`` to the subblock's
-first beat, for every piece type, width and height, with ``pred_ready`` high.
+first beat in both speed grades (29.3 ns at 1.125 GHz, 26.4 ns at 1.25 GHz),
+for every piece type, width and height, with ``pred_ready`` high.
 Reconstruction schedules its residual add against that count.
 Bi-predicted 16x16 blocks follow each other every 200 cycles (translational)
 or 240 (affine) when the cache returns a row every cycle. Both figures are
-from the bench's workload and large runs, which sign-off repeats (run R08).
+from the bench's workload and large runs, which sign-off repeats for each
+grade's design description (run R12).
 
 Scan
 ----
@@ -222,12 +270,12 @@ Threshold voltages and leakage
 ------------------------------
 
 Cells are drawn from the RVT, LVT and SLVT libraries. SLVT stays below 35% of
-the cells after every stage (at most 7.7%, after the clock tree). The
-leakage-recovery ECO moves cells with setup slack to RVT on the closed
-database. In the delivered netlist SLVT is 5.9%, LVT 13.8% and RVT 80.3%
-(``scripts/vt_share.tcl``, run R08). Leakage by flavour and cell class is in
-the leakage-recovery run record (R03), section Where the leakage sits. The
-six macros leak 0.773 of the delivered 0.852 mW.
+the cells after every stage in both grades (at most 9.1% in the 1.125 GHz
+grade and 11.6% in the 1.25 GHz grade, both after the clock tree, run R11).
+The leakage-recovery ECO moves cells with setup slack to RVT on each grade's
+closed database. The delivered shares are in the Speed grades table.
+Leakage by flavour and cell class, before and after each grade's recovery,
+is in the run record of run R11.
 
 Estimates
 ---------
