@@ -164,6 +164,28 @@ this table.
      - 0 router
      - 21,800 um2, 60%
      - ``R11_both_grades.rst``
+   * - R12
+     - 1.125 GHz
+     - 16e7b53
+     - release 1.1: R11 rebuilt from a fresh clone, SIGNOFF PASS in both configurations with the release bars
+     - +22.9 ps (sign-off +28.3; +13.4 after recovery)
+     - 0
+     - +6.3 ps (sign-off +5.5; +5.4 after recovery)
+     - 0
+     - 0 router, 0 deck beyond the stock markers
+     - 21,634 um2, 60%
+     - ``R12_release_1_1.rst``
+   * - R12
+     - 1.25 GHz
+     - 16e7b53
+     - release 1.1: R11 rebuilt from a fresh clone, SIGNOFF PASS in both configurations with the release bars
+     - +12.7 ps (sign-off +16.8; +16.8 after recovery)
+     - 0
+     - +7.2 ps (sign-off +7.1; +7.4 after recovery)
+     - 0
+     - 0 router, 0 deck beyond the stock markers
+     - 21,800 um2, 60%
+     - ``R12_release_1_1.rst``
 
 Synthesis of the array at four and five lanes, which set ``LANES``, is
 recorded in ``lane_count.rst``.
