@@ -60,7 +60,10 @@ gate                                        R08 at     R08 at     R11 1.25   R11
 gates under the 800 ps miss line            2          2 (< 0)    0          0          2 (< 88.8)
 ==========================================  =========  =========  =========  =========  =========
 
-At 888.8 ps the miss line is 88.8 ps of slack (an enable that would miss at
+Every gate's worst enable path is listed before, on R08 at 888.8 and at
+800 ps (``excerpts/clock_gate_enables_R08.txt``), and after, on each grade's
+delivered layout (``excerpts/worst_paths.txt``,
+``excerpts/worst_paths_1250.txt``). At 888.8 ps the miss line is 88.8 ps of slack (an enable that would miss at
 800 ps); at 800 ps it is 0. The 1.25 GHz grade's enables pass because its
 netlist is mapped, placed and sized at 800 ps with the gates' early clock in
 the timer: the fix is faster cells, with no RTL change.
