@@ -72,7 +72,7 @@ endef
 
 $(eval $(call layout_stage,floorplan,,$(NETLIST),flow/floorplan.tcl flow/macros.tcl flow/io.tcl flow/scan_swap.tcl))
 $(eval $(call layout_stage,pdn,,$(B)/floorplan/$(TOP).odb,flow/pdn.tcl))
-$(eval $(call layout_stage,place,,$(B)/pdn/$(TOP).odb,flow/place.tcl flow/scan_stitch.tcl))
+$(eval $(call layout_stage,place,,$(B)/pdn/$(TOP).odb,flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl))
 $(eval $(call layout_stage,legalize,,$(B)/place/$(TOP).odb,flow/legalize.tcl))
 $(eval $(call layout_stage,cts,,$(B)/legalize/$(TOP).odb,flow/cts.tcl))
 $(eval $(call layout_stage,route,,$(B)/cts/$(TOP).odb,flow/route.tcl flow/decap.tcl))

@@ -14,6 +14,13 @@ estimate_parasitics -placement
 # LVT buffers take about 100 ps off the insertion delay against RVT, and the derates act on less
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L} -max_skew 25
 
+# spare flops are sinks of the tree; from here on repair leaves them alone
+foreach inst [$block getInsts] {
+  if {[string match spare_*_flop* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # macro clocks: one driver for each macro group, tapped where the tree reaches the
 # group's target arrival, which the specification derives from the macro read and
 # write paths as an offset from the registers' mean arrival at the slow corner

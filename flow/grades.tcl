@@ -4,8 +4,8 @@
 set grade [expr {[info exists ::env(MC_GRADE)] ? $::env(MC_GRADE) : 1125}]
 set grade_flow_settings {
   1125 {
-    window_clock_offset -95.0
-    store_clock_offset -135.0
+    window_clock_offset -88.0
+    store_clock_offset -107.0
   }
   1250 {
     window_clock_offset -84.0

@@ -3,6 +3,7 @@ set block [ord::get_db_block]
 
 # first placement gives the flops their places for the chains
 global_placement -density $::env(PLACE_DENSITY) -skip_io
+source $::env(FLOW_DIR)/spares.tcl
 source $::env(FLOW_DIR)/scan_stitch.tcl
 global_connect
 
