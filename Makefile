@@ -31,7 +31,17 @@ include tools/checks.mk
 B := $(BUILD_DIR)
 STAMPS := $(B)/stamps
 
-.PHONY: all grade own-checks clock-report clock-report-bad region-density sources generated synth floorplan pdn place legalize cts route finish eco_timing eco_leakage eco views abstract-report abstract-report-bad sdc-view-check sdc-view-check-bad worst-paths worst-paths-bad liberty-ports leakage-breakdown leakage-workload reports image ci ci-flow signoff signoff-closed signoff-eco clean FORCE
+# the database that views, reports and own checks read: the leakage ECO's, which is the delivery,
+# or a metal revision's with DELIVERY=metal
+DELIVERY ?= eco
+DELIVERED := $(B)/$(DELIVERY)
+VIEW_FOLDER := $(if $(filter eco,$(DELIVERY)),views,$(DELIVERY)_views)
+VIEWS := $(B)/$(VIEW_FOLDER)
+OWN := $(B)/$(if $(filter eco,$(DELIVERY)),own,own_$(DELIVERY))
+export VIEW_SOURCE := $(DELIVERY)
+export VIEW_FOLDER
+
+.PHONY: all grade own-checks clock-report clock-report-bad region-density sources generated synth floorplan pdn place legalize cts route finish eco_timing eco_leakage eco views abstract-report abstract-report-bad sdc-view-check sdc-view-check-bad worst-paths worst-paths-bad liberty-ports leakage-breakdown leakage-workload reports image ci ci-flow signoff signoff-closed signoff-eco signoff-metal metal metal-sources metal-netlist clean FORCE
 .DELETE_ON_ERROR:
 
 all: $(addprefix grade-,$(GRADES))
@@ -93,31 +103,55 @@ $(eval $(call final_stage,eco,$(B)/eco_leakage/$(TOP).odb))
 finish: $(B)/final/$(TOP).gds
 eco: $(B)/eco/$(TOP).gds
 
+# metal revision 1: eco/'s patches applied to copies of the RTL and the bench, and its change table
+# applied to the base's synthesized netlist, which sign-off's equivalence compares with the layout
+METAL_SRC := $(abspath build/metal_src)
+METAL_PATCHES := eco/metal_1_rtl.patch eco/metal_1_tb.patch
+METAL_TABLE := eco/metal_1_table.txt
+METAL_NETLIST := $(B)/metal/$(TOP)_synth.v
+export METAL_SRC METAL_TABLE
+
+$(METAL_SRC)/sources.sum: FORCE
+	@$(call stage_sum,$(METAL_PATCHES) $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv)),)
+$(METAL_SRC)/rtl/$(TOP).sv: $(METAL_SRC)/sources.sum
+	rm -rf $(METAL_SRC)/rtl $(METAL_SRC)/tb
+	mkdir -p $(METAL_SRC)
+	cp -r rtl tb $(METAL_SRC)/
+	for patch in $(METAL_PATCHES); do patch -d $(METAL_SRC) -p1 --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; done
+metal-sources: $(METAL_SRC)/rtl/$(TOP).sv
+
+$(STAMPS)/metal_netlist.sum: FORCE
+	@$(call stage_sum,$(METAL_TABLE) scripts/metal_netlist.py $(NETLIST),)
+$(METAL_NETLIST): $(STAMPS)/metal_netlist.sum
+	mkdir -p $(@D)
+	$(PYTHON) scripts/metal_netlist.py $(METAL_TABLE) $(NETLIST) $@
+metal-netlist: $(METAL_NETLIST)
+
 # views of the delivered database: timing, abstract and scan chains, then the constraints of each mode,
 # one session a corner
 VIEW_CORNERS := ss tt ff
 VIEW_MODES := func shift
 
-$(STAMPS)/views.sum: $(B)/eco/$(TOP).gds FORCE
-	@$(call stage_sum,$(COMMON) flow/views.tcl flow/abstract.tcl flow/scan_view.tcl flow/views_sdc.tcl $(B)/eco_leakage/$(TOP).odb,)
-$(B)/views/$(TOP).lef: $(STAMPS)/views.sum
-	mkdir -p $(B)/views
-	grep -v set_driving_cell $(SDC) > $(B)/views/$(TOP)_views.sdc
+$(STAMPS)/$(VIEW_FOLDER).sum: $(DELIVERED)/$(TOP).gds FORCE
+	@$(call stage_sum,$(COMMON) flow/views.tcl flow/abstract.tcl flow/scan_view.tcl flow/views_sdc.tcl $(DELIVERED)/$(TOP).odb,)
+$(VIEWS)/$(TOP).lef: $(STAMPS)/$(VIEW_FOLDER).sum
+	mkdir -p $(VIEWS)
+	grep -v set_driving_cell $(SDC) > $(VIEWS)/$(TOP)_views.sdc
 	for corner in $(VIEW_CORNERS); do VIEW_CORNER=$$corner $(call TIMING_VIEW,$$corner) || exit 1; done
 	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
 	  VIEW_CORNER=$$corner VIEW_MODE=$$mode $(call TIMING_VIEW,$${mode}_$$corner) || exit 1; done; done
-views: $(B)/views/$(TOP).lef
+views: $(VIEWS)/$(TOP).lef
 
 # the abstract's keep-out against the layout's own shapes there; the check must fail on an abstract
 # that obstructs every used layer over the whole block
-ABSTRACT_REPORT = PLACED_DEF=$(B)/eco/$(TOP).def openroad -no_init -no_splash -threads $(THREADS) -exit scripts/abstract_report.tcl
-BLOATED := $(B)/own/bloated_abstract
+ABSTRACT_REPORT = PLACED_DEF=$(DELIVERED)/$(TOP).def openroad -no_init -no_splash -threads $(THREADS) -exit scripts/abstract_report.tcl
+BLOATED := $(OWN)/bloated_abstract
 
-abstract-report: $(B)/views/$(TOP).lef
-	mkdir -p $(B)/own
-	ABSTRACT_LEF=$< REPORT_FILE=$(B)/own/abstract_report.txt $(ABSTRACT_REPORT)
+abstract-report: $(VIEWS)/$(TOP).lef
+	mkdir -p $(OWN)
+	ABSTRACT_LEF=$< REPORT_FILE=$(OWN)/abstract_report.txt $(ABSTRACT_REPORT)
 
-$(BLOATED)/$(TOP).lef: $(B)/views/$(TOP).lef
+$(BLOATED)/$(TOP).lef: $(VIEWS)/$(TOP).lef
 	mkdir -p $(@D)
 	awk '/^  SIZE / { width = $$2; height = $$4 } /^  OBS$$/ { obs = 1 } obs && /^ *RECT / { next } { print } \
 	  obs && /^ *LAYER / { print "     RECT  0 0 " width " " height " ;" } /^  END$$/ { obs = 0 }' $< > $@
@@ -129,16 +163,16 @@ abstract-report-bad: $(BLOATED)/$(TOP).lef
 
 # each delivered constraints file against the project's constraints, worst slack by port group, in fresh
 # sessions; the check must fail on the fast corner's file timed at the slow corner
-SDC_VIEW_CHECK = PLACED_DEF=$(B)/eco/$(TOP).def PLACED_SPEF=$(B)/eco/$(TOP).spef \
+SDC_VIEW_CHECK = PLACED_DEF=$(DELIVERED)/$(TOP).def PLACED_SPEF=$(DELIVERED)/$(TOP).spef \
   openroad -no_init -no_splash -threads 2 -exit scripts/sdc_view_check.tcl
-SDC_CHECK_DIR := $(B)/own/sdc_views
+SDC_CHECK_DIR := $(OWN)/sdc_views
 
-sdc-view-check: $(B)/views/$(TOP).lef
+sdc-view-check: $(VIEWS)/$(TOP).lef
 	mkdir -p $(SDC_CHECK_DIR)
 	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
 	  { run=$(SDC_CHECK_DIR)/$${mode}_$$corner; \
 	    MODE=$$mode CORNER=$$corner SDC_FILE=$(SDC_FILE) SLACK_FILE=$$run.original.txt $(SDC_VIEW_CHECK) > $$run.original.log 2>&1 && \
-	    MODE=$$mode CORNER=$$corner SDC_FILE=$(B)/views/$(TOP)_$${mode}_$$corner.sdc SLACK_FILE=$$run.view.txt \
+	    MODE=$$mode CORNER=$$corner SDC_FILE=$(VIEWS)/$(TOP)_$${mode}_$$corner.sdc SLACK_FILE=$$run.view.txt \
 	      REFERENCE=$$run.original.txt $(SDC_VIEW_CHECK) > $$run.view.log 2>&1; echo $$? > $$run.status; } & \
 	done; done; wait
 	status=0; for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
@@ -147,11 +181,11 @@ sdc-view-check: $(B)/views/$(TOP).lef
 	  [ "$$(cat $$run.status 2>/dev/null)" = 0 ] || status=1; \
 	done; done; exit $$status
 
-sdc-view-check-bad: $(B)/views/$(TOP).lef
+sdc-view-check-bad: $(VIEWS)/$(TOP).lef
 	mkdir -p $(SDC_CHECK_DIR)/bad
 	MODE=func CORNER=ss SDC_FILE=$(SDC_FILE) SLACK_FILE=$(SDC_CHECK_DIR)/bad/original.txt $(SDC_VIEW_CHECK) \
 	  > $(SDC_CHECK_DIR)/bad/original.log 2>&1
-	if MODE=func CORNER=ss SDC_FILE=$(B)/views/$(TOP)_func_ff.sdc SLACK_FILE=$(SDC_CHECK_DIR)/bad/view.txt \
+	if MODE=func CORNER=ss SDC_FILE=$(VIEWS)/$(TOP)_func_ff.sdc SLACK_FILE=$(SDC_CHECK_DIR)/bad/view.txt \
 	  REFERENCE=$(SDC_CHECK_DIR)/bad/original.txt $(SDC_VIEW_CHECK) > $(SDC_CHECK_DIR)/bad/view.log 2>&1; then \
 	  echo "sdc view check passed the fast corner's constraints at the slow corner"; exit 1; fi
 	grep -E '^FAIL' $(SDC_CHECK_DIR)/bad/view.log
@@ -161,53 +195,53 @@ sdc-view-check-bad: $(B)/views/$(TOP).lef
 WORST_PATHS_STAGE ?= eco
 WORST_PATHS_SESSIONS := ss:func ff:func ss:shift ff:shift
 WORST_PATHS = openroad -no_init -no_splash -threads 4 -exit scripts/worst_paths.tcl
-WORST_PATHS_PARTS = $(foreach session,$(WORST_PATHS_SESSIONS),$(B)/own/worst_paths_$(WORST_PATHS_STAGE)_$(subst :,_,$(session)))
+WORST_PATHS_PARTS = $(foreach session,$(WORST_PATHS_SESSIONS),$(OWN)/worst_paths_$(WORST_PATHS_STAGE)_$(subst :,_,$(session)))
 
 worst-paths:
-	mkdir -p $(B)/own
+	mkdir -p $(OWN)
 	status=0; for session in $(WORST_PATHS_SESSIONS); do \
-	  part=$(B)/own/worst_paths_$(WORST_PATHS_STAGE)_$${session%:*}_$${session#*:}; \
+	  part=$(OWN)/worst_paths_$(WORST_PATHS_STAGE)_$${session%:*}_$${session#*:}; \
 	  CORNER=$${session%:*} SIGNOFF_MODE=$${session#*:} PLACED_DEF=$(B)/$(WORST_PATHS_STAGE)/$(TOP).def \
 	    PLACED_SPEF=$(B)/$(WORST_PATHS_STAGE)/$(TOP).spef REPORT_FILE=$$part.txt $(WORST_PATHS) > $$part.log 2>&1 || status=1; \
 	  grep -h '^FAIL' $$part.log; \
 	done; \
 	{ for part in $(WORST_PATHS_PARTS); do sed '/^paths at/,$$d' $$part.txt; done; \
-	  for part in $(WORST_PATHS_PARTS); do sed -n '/^paths at/,$$p' $$part.txt; done; } > $(B)/own/worst_paths_$(WORST_PATHS_STAGE).txt; \
+	  for part in $(WORST_PATHS_PARTS); do sed -n '/^paths at/,$$p' $$part.txt; done; } > $(OWN)/worst_paths_$(WORST_PATHS_STAGE).txt; \
 	exit $$status
 
 # the report must fail on the layout with its parasitics cut after the first thousand nets
-CUT_PARASITICS := $(B)/own/cut_parasitics
+CUT_PARASITICS := $(OWN)/cut_parasitics
 
-$(CUT_PARASITICS)/$(TOP).spef: $(B)/eco/$(TOP).spef
+$(CUT_PARASITICS)/$(TOP).spef: $(DELIVERED)/$(TOP).spef
 	mkdir -p $(@D)
 	awk '/^\*D_NET/ && ++nets > 1000 { exit } { print }' $< > $@
 
 worst-paths-bad: $(CUT_PARASITICS)/$(TOP).spef
-	if CORNER=ss SIGNOFF_MODE=func PLACED_DEF=$(B)/eco/$(TOP).def PLACED_SPEF=$< REPORT_FILE=$(CUT_PARASITICS)/worst_paths.txt \
+	if CORNER=ss SIGNOFF_MODE=func PLACED_DEF=$(DELIVERED)/$(TOP).def PLACED_SPEF=$< REPORT_FILE=$(CUT_PARASITICS)/worst_paths.txt \
 	  $(WORST_PATHS) > $(CUT_PARASITICS)/worst_paths.log 2>&1; then \
 	  echo "worst paths passed a layout without its parasitics"; exit 1; fi
 	grep -E '^FAIL .*no parasitics' $(CUT_PARASITICS)/worst_paths.log
 
 # setup and clock-to-output of a few ports of each interface in the slow-corner timing view, against the
 # same ports timed on the delivered layout
-liberty-ports: $(B)/views/$(TOP).lef
-	mkdir -p $(B)/own
-	PLACED_DEF=$(B)/eco/$(TOP).def PLACED_SPEF=$(B)/eco/$(TOP).spef LIBERTY_VIEW=$(B)/views/$(TOP)_ss.lib \
-	  REPORT_FILE=$(B)/own/liberty_ports.txt openroad -no_init -no_splash -threads 4 -exit scripts/liberty_ports.tcl \
-	  > $(B)/own/liberty_ports.log 2>&1; status=$$?; grep -E '^(FAIL|interface|command|request|rows|prediction|apb) ' \
-	  $(B)/own/liberty_ports.log; exit $$status
+liberty-ports: $(VIEWS)/$(TOP).lef
+	mkdir -p $(OWN)
+	PLACED_DEF=$(DELIVERED)/$(TOP).def PLACED_SPEF=$(DELIVERED)/$(TOP).spef LIBERTY_VIEW=$(VIEWS)/$(TOP)_ss.lib \
+	  REPORT_FILE=$(OWN)/liberty_ports.txt openroad -no_init -no_splash -threads 4 -exit scripts/liberty_ports.tcl \
+	  > $(OWN)/liberty_ports.log 2>&1; status=$$?; grep -E '^(FAIL|interface|command|request|rows|prediction|apb) ' \
+	  $(OWN)/liberty_ports.log; exit $$status
 
 # TT leakage by threshold flavour and cell class, before and after the leakage ECO; ACTIVITY_FILE (SAIF
 # or VCD) and ACTIVITY_SCOPE give a workload's activity, else the timer's default stands
 LEAKAGE_BREAKDOWN = openroad -no_init -no_splash -threads 4 -exit scripts/leakage_breakdown.tcl
 
-leakage-breakdown: $(B)/eco/$(TOP).gds
-	mkdir -p $(B)/own
+leakage-breakdown: $(DELIVERED)/$(TOP).gds
+	mkdir -p $(OWN)
 	status=0; for stage in final eco; do \
-	  PLACED_DEF=$(B)/$$stage/$(TOP).def PLACED_SPEF=$(B)/$$stage/$(TOP).spef REPORT_FILE=$(B)/own/leakage_$$stage.txt \
-	    $(LEAKAGE_BREAKDOWN) > $(B)/own/leakage_$$stage.log 2>&1 || status=1; \
-	  grep -E '^(FAIL|leakage at|activity)' $(B)/own/leakage_$$stage.log; \
-	  sed -n '/^leakage at tt, mW/,/^share/p' $(B)/own/leakage_$$stage.txt; \
+	  PLACED_DEF=$(B)/$$stage/$(TOP).def PLACED_SPEF=$(B)/$$stage/$(TOP).spef REPORT_FILE=$(OWN)/leakage_$$stage.txt \
+	    $(LEAKAGE_BREAKDOWN) > $(OWN)/leakage_$$stage.log 2>&1 || status=1; \
+	  grep -E '^(FAIL|leakage at|activity)' $(OWN)/leakage_$$stage.log; \
+	  sed -n '/^leakage at tt, mW/,/^share/p' $(OWN)/leakage_$$stage.txt; \
 	done; exit $$status
 
 # TT leakage by flavour and class on the workload's activity, from the sign-off runs' per-instance power
@@ -221,7 +255,9 @@ $(B)/reports/layout.png: $(B)/eco/$(TOP).gds
 	$(PICTURE)
 $(B)/reports/layout_small.png: $(B)/eco/$(TOP).gds
 	IMAGE_FILE=$@ IMAGE_RESOLUTION=0.6 $(PICTURE)
-image: $(B)/reports/layout.png $(B)/reports/layout_small.png
+$(B)/reports/spares.png: $(B)/eco/$(TOP).gds
+	IMAGE_FILE=$@ IMAGE_CELLS='spare_*' $(PICTURE)
+image: $(B)/reports/layout.png $(B)/reports/layout_small.png $(B)/reports/spares.png
 
 # the sign-off power sources follow the grid; the committed copy is refreshed when they change
 sources: $(B)/pdn/$(TOP).odb
@@ -253,40 +289,40 @@ signoff-eco: grade
 	$(SIGNOFF) signoff/$(CONFIG)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(CONFIG)_eco
 
 # the project's own checks of what the sign-off command does not measure, on the delivered netlist
-own-checks: $(B)/eco/$(TOP).gds
-	mkdir -p $(B)/own
+own-checks: $(DELIVERED)/$(TOP).gds
+	mkdir -p $(OWN)
 	$(MAKE) xcheck
-	tclsh scripts/vt_share.tcl $(B)/eco/$(TOP).v delivery
-	PLACED_DEF=$(B)/eco/$(TOP).def SYNTH_NETLIST=$(NETLIST) CHAIN_FILE=$(B)/own/scan_chains.txt \
+	tclsh scripts/vt_share.tcl $(DELIVERED)/$(TOP).v delivery
+	PLACED_DEF=$(DELIVERED)/$(TOP).def SYNTH_NETLIST=$(NETLIST) CHAIN_FILE=$(OWN)/scan_chains.txt \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/floorplan_check.tcl
-	$(MAKE) scan-shift PLACED_NETLIST=$(B)/eco/$(TOP).v SCAN_CHAINS=$(B)/own/scan_chains.txt
+	$(MAKE) scan-shift PLACED_NETLIST=$(DELIVERED)/$(TOP).v SCAN_CHAINS=$(OWN)/scan_chains.txt
 	$(MAKE) clock-report
 	$(MAKE) region-density
 	$(MAKE) abstract-report abstract-report-bad
 	$(MAKE) sdc-view-check
 
 # clock insertion delay and skew, and core utilization, of the delivered layout at each corner in a session of its own
-CLOCK_REPORT = PLACED_SPEF=$(B)/eco/$(TOP).spef openroad -no_init -no_splash -threads 4 -exit scripts/clock_report.tcl
+CLOCK_REPORT = PLACED_SPEF=$(DELIVERED)/$(TOP).spef openroad -no_init -no_splash -threads 4 -exit scripts/clock_report.tcl
 
 clock-report:
-	mkdir -p $(B)/own
+	mkdir -p $(OWN)
 	status=0; for corner in ss ff; do \
-	  CORNER=$$corner PLACED_DEF=$(B)/eco/$(TOP).def REPORT_FILE=$(B)/own/clock_report_$$corner.txt $(CLOCK_REPORT) || status=1; \
+	  CORNER=$$corner PLACED_DEF=$(DELIVERED)/$(TOP).def REPORT_FILE=$(OWN)/clock_report_$$corner.txt $(CLOCK_REPORT) || status=1; \
 	done; exit $$status
 
 # placed density of each floorplan region, after global placement and at delivery
-region-density: $(B)/eco/$(TOP).gds
-	mkdir -p $(B)/own
+region-density: $(DELIVERED)/$(TOP).gds
+	mkdir -p $(OWN)
 	for stage in place eco; do \
 	  DENSITY_DEF=$(B)/$$stage/$(TOP).def openroad -no_init -no_splash -exit scripts/region_density.tcl \
-	    > $(B)/own/region_density_$$stage.txt 2>&1 || { tail -3 $(B)/own/region_density_$$stage.txt; exit 1; }; \
-	  grep -A7 '^region ' $(B)/own/region_density_$$stage.txt; \
+	    > $(OWN)/region_density_$$stage.txt 2>&1 || { tail -3 $(OWN)/region_density_$$stage.txt; exit 1; }; \
+	  grep -A7 '^region ' $(OWN)/region_density_$$stage.txt; \
 	done
 
 # the report must fail on a copy of the layout in which the first macro's clock pin is cut
-UNCLOCKED := $(B)/own/unclocked_macro
+UNCLOCKED := $(OWN)/unclocked_macro
 
-$(UNCLOCKED)/$(TOP).def: $(B)/eco/$(TOP).def
+$(UNCLOCKED)/$(TOP).def: $(DELIVERED)/$(TOP).def
 	mkdir -p $(@D)
 	awk '$$1 == "-" && $$3 == "fakeram7_64x256" && macro == "" { macro = $$2 } \
 	  macro != "" && (at = index($$0, "( " macro " clk )")) { $$0 = substr($$0, 1, at - 1) substr($$0, at + length(macro) + 8); cut++ } \

@@ -1,6 +1,6 @@
 # abstract of the block, with the northeast keep-out open wherever the block has no shape
 
-set lef_file $build/views/$top.lef
+set lef_file $view_dir/$top.lef
 write_abstract_lef -bloat_occupied_layers $lef_file
 
 set block [ord::get_db_block]

@@ -1,7 +1,7 @@
 # scan chain list of the delivered block, traced from the database
 
 set block [ord::get_db_block]
-set chain_view $build/views/${top}_scan_chains.txt
+set chain_view $view_dir/${top}_scan_chains.txt
 
 # buffers and delay cells pass the value, inverters invert it
 proc repeater_inverts {inst} {

@@ -132,7 +132,8 @@ proc free_x {x y width} {
   return $x
 }
 
-# grid points half a pitch in from the core's corner; 16.2 um is 60 rows and 300 sites
+# grid points half a pitch in from the core's northeast corner, so that the last row and column of
+# groups clear the north and east pin bands; 16.2 um is 60 rows and 300 sites
 set pitch [expr {round(16.2 * $dbu)}]
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]
@@ -179,8 +180,8 @@ for {set dy -3} {$dy <= 3} {incr dy} {
 set offsets [lsort -real -index 0 $offsets]
 
 set placements {}
-for {set y [expr {$core_y0 + $pitch / 2}]} {$y < $core_y1} {incr y $pitch} {
-  for {set x [expr {$core_x0 + $pitch / 2}]} {$x < $core_x1} {incr x $pitch} {
+for {set y [expr {$core_y1 - $pitch / 2}]} {$y > $core_y0} {incr y -$pitch} {
+  for {set x [expr {$core_x1 - $pitch / 2}]} {$x > $core_x0} {incr x -$pitch} {
     if {[region_of $x $y] eq "" || [blocked $x $y [expr {$x + 1}] [expr {$y + 1}]]} continue
     foreach offset $offsets {
       set px [expr {$x + [lindex $offset 1]}]

@@ -1,6 +1,9 @@
 # views of the delivered block at one corner: timing, or the constraints of one mode
 set ::env(CORNERS) $::env(VIEW_CORNER)
-set ::env(INPUT_DB) $::env(BUILD_DIR)/eco/$::env(TOP).odb
+# the delivered database by default; a metal revision names its own stage and view folder
+set view_source [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "eco"}]
+set view_folder [expr {[info exists ::env(VIEW_FOLDER)] ? $::env(VIEW_FOLDER) : "views"}]
+set ::env(INPUT_DB) $::env(BUILD_DIR)/$view_source/$::env(TOP).odb
 set ::clock_tree_built 1
 set constraints_only [expr {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) ne ""}]
 
@@ -9,21 +12,22 @@ set constraints_only [expr {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) 
 if {$constraints_only} {
   set ::env(SIGNOFF_MODE) $::env(VIEW_MODE)
 } else {
-  set ::env(SDC_FILE) $::env(BUILD_DIR)/views/$::env(TOP)_views.sdc
+  set ::env(SDC_FILE) $::env(BUILD_DIR)/$view_folder/$::env(TOP)_views.sdc
 }
 source $::env(FLOW_DIR)/setup.tcl
 
-read_spef $build/eco/$top.spef
+set view_dir $build/$view_folder
+read_spef $build/$view_source/$top.spef
 read_sdc $::env(SDC_FILE)
 if {$constraints_only} {
   source $::env(FLOW_DIR)/views_sdc.tcl
 } else {
-  write_timing_model -corner $::env(VIEW_CORNER) -library_name ${top}_$::env(VIEW_CORNER) $build/views/${top}_$::env(VIEW_CORNER).lib
+  write_timing_model -corner $::env(VIEW_CORNER) -library_name ${top}_$::env(VIEW_CORNER) $view_dir/${top}_$::env(VIEW_CORNER).lib
   if {$::env(VIEW_CORNER) eq "ss"} {
     source $::env(FLOW_DIR)/abstract.tcl
     source $::env(FLOW_DIR)/scan_view.tcl
-    write_verilog $build/views/$top.v
-    file copy -force $build/eco/$top.spef $build/views/$top.spef
-    file copy -force $build/eco/$top.gds $build/views/$top.gds
+    write_verilog $view_dir/$top.v
+    file copy -force $build/$view_source/$top.spef $view_dir/$top.spef
+    file copy -force $build/$view_source/$top.gds $view_dir/$top.gds
   }
 }

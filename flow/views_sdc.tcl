@@ -3,7 +3,7 @@
 
 set mode $::env(SIGNOFF_MODE)
 set corner $::env(VIEW_CORNER)
-set sdc_view $build/views/${top}_${mode}_${corner}.sdc
+set sdc_view $view_dir/${top}_${mode}_${corner}.sdc
 
 # mean early and late arrival at the rising-edge registers of each clock
 # Macros, clock gates and dividers are left out, as the constraints' own
