@@ -41,7 +41,7 @@ OWN := $(B)/$(if $(filter eco,$(DELIVERY)),own,own_$(DELIVERY))
 export VIEW_SOURCE := $(DELIVERY)
 export VIEW_FOLDER
 
-.PHONY: all grade own-checks clock-report clock-report-bad region-density sources generated synth floorplan pdn place legalize cts route finish eco_timing eco_leakage eco views abstract-report abstract-report-bad sdc-view-check sdc-view-check-bad worst-paths worst-paths-bad liberty-ports leakage-breakdown leakage-workload reports image ci ci-flow signoff signoff-closed signoff-eco signoff-metal metal metal-sources metal-netlist clean FORCE
+.PHONY: all grade own-checks clock-report clock-report-bad region-density sources generated synth floorplan pdn place legalize cts route finish eco_timing eco_leakage eco views abstract-report abstract-report-bad sdc-view-check sdc-view-check-bad worst-paths worst-paths-bad liberty-ports leakage-breakdown leakage-workload reports image ci ci-flow signoff signoff-closed signoff-eco signoff-metal metal metal-sources metal-netlist spare-check spare-check-bad spare-check-bad-group spare-check-bad-move spare-check-bad-tie clean FORCE
 .DELETE_ON_ERROR:
 
 all: $(addprefix grade-,$(GRADES))
@@ -109,6 +109,7 @@ METAL_SRC := $(abspath build/metal_src)
 METAL_PATCHES := eco/metal_1_rtl.patch eco/metal_1_tb.patch
 METAL_TABLE := eco/metal_1_table.txt
 METAL_NETLIST := $(B)/metal/$(TOP)_synth.v
+METAL_RTL_FILES := $(patsubst $(abspath rtl)/%,$(METAL_SRC)/rtl/%,$(RTL_FILES))
 export METAL_SRC METAL_TABLE
 
 $(METAL_SRC)/sources.sum: FORCE
@@ -291,15 +292,68 @@ signoff-eco: grade
 # the project's own checks of what the sign-off command does not measure, on the delivered netlist
 own-checks: $(DELIVERED)/$(TOP).gds
 	mkdir -p $(OWN)
-	$(MAKE) xcheck
+	$(MAKE) xcheck $(if $(filter metal,$(DELIVERY)),XCHECK_RTL="$(METAL_RTL_FILES)")
 	tclsh scripts/vt_share.tcl $(DELIVERED)/$(TOP).v delivery
 	PLACED_DEF=$(DELIVERED)/$(TOP).def SYNTH_NETLIST=$(NETLIST) CHAIN_FILE=$(OWN)/scan_chains.txt \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/floorplan_check.tcl
+	$(MAKE) spare-check spare-check-bad
 	$(MAKE) scan-shift PLACED_NETLIST=$(DELIVERED)/$(TOP).v SCAN_CHAINS=$(OWN)/scan_chains.txt
 	$(MAKE) clock-report
 	$(MAKE) region-density
 	$(MAKE) abstract-report abstract-report-bad
 	$(MAKE) sdc-view-check
+
+# spare groups of the delivered layout against the specification's targets, with the chain list that the
+# floorplan check wrote and the order that stitching wrote; a metal revision's pins follow its change table
+SPARE_CHECK = CHAIN_FILE=$(OWN)/scan_chains.txt STITCHED_CHAINS=$(B)/place/scan_chains.txt \
+  $(if $(filter metal,$(DELIVERY)),CHANGE_TABLE=$(METAL_TABLE) BASE_DEF=$(B)/eco/$(TOP).def) \
+  openroad -no_init -no_splash -threads 2 -exit scripts/spare_check.tcl
+SPARE_BAD := $(OWN)/spare_bad
+
+# a group in the lanes and BIO region that the metal change leaves unused
+SPARE_GROUP := spare_55
+
+spare-check: $(DELIVERED)/$(TOP).def
+	mkdir -p $(OWN)
+	PLACED_DEF=$< $(SPARE_CHECK) > $(OWN)/spare_check.log 2>&1; status=$$?; \
+	  grep -A6 '^region ' $(OWN)/spare_check.log; grep -E '^(FAIL|spare check)' $(OWN)/spare_check.log; exit $$status
+
+# the check must fail on three copies of the layout: one group taken out, one spare moved 3 um east, and
+# one spare input taken off its tie net
+$(SPARE_BAD)/group_removed.def: $(DELIVERED)/$(TOP).def
+	mkdir -p $(@D)
+	awk -v group=$(SPARE_GROUP)_ '$$1 == "-" && index($$2, group) == 1 && $$3 ~ /_ASAP7_75t_R$$/ { cut++; next } \
+	  $$1 == "-" && $$2 == group "low" { skip = 1 } skip { skip = $$0 !~ /;[ \t]*$$/; next } \
+	  { gsub("\\( " group "[a-z0-9]+ [A-Z0-9]+ \\)", ""); print } END { exit cut != 15 }' $< > $@
+
+$(SPARE_BAD)/spare_moved.def: $(DELIVERED)/$(TOP).def
+	mkdir -p $(@D)
+	awk -v cell=$(SPARE_GROUP)_nand0 '/^UNITS DISTANCE MICRONS/ { dbu = $$4 } \
+	  $$1 == "-" && $$2 == cell { for (i = 4; i < NF; i++) if ($$i == "(") { $$(i + 1) += 3 * dbu; moved++; break } } \
+	  { print } END { exit moved != 1 }' $< > $@
+
+$(SPARE_BAD)/input_untied.def: $(DELIVERED)/$(TOP).def
+	mkdir -p $(@D)
+	awk -v net=$(SPARE_GROUP)_low -v pin="( $(SPARE_GROUP)_nand0 A )" '$$1 == "-" { name = $$2 } \
+	  name == net && (at = index($$0, pin)) { $$0 = substr($$0, 1, at - 1) substr($$0, at + length(pin)); cut++ } \
+	  { print } END { exit cut != 1 }' $< > $@
+
+spare-check-bad-group: $(SPARE_BAD)/group_removed.def
+	if PLACED_DEF=$< $(SPARE_CHECK) > $(SPARE_BAD)/group_removed.log 2>&1; then \
+	  echo "spare check passed a layout without $(SPARE_GROUP)"; exit 1; fi
+	grep -E '^FAIL .*(distance|stitched chains)' $(SPARE_BAD)/group_removed.log
+
+spare-check-bad-move: $(SPARE_BAD)/spare_moved.def
+	if PLACED_DEF=$< $(SPARE_CHECK) > $(SPARE_BAD)/spare_moved.log 2>&1; then \
+	  echo "spare check passed a layout with $(SPARE_GROUP)_nand0 moved"; exit 1; fi
+	grep -E '^FAIL .*(row site|overlaps)' $(SPARE_BAD)/spare_moved.log
+
+spare-check-bad-tie: $(SPARE_BAD)/input_untied.def
+	if PLACED_DEF=$< $(SPARE_CHECK) > $(SPARE_BAD)/input_untied.log 2>&1; then \
+	  echo "spare check passed a layout with $(SPARE_GROUP)_nand0/A off its tie net"; exit 1; fi
+	grep -E '^FAIL .*tie net' $(SPARE_BAD)/input_untied.log
+
+spare-check-bad: spare-check-bad-group spare-check-bad-move spare-check-bad-tie
 
 # clock insertion delay and skew, and core utilization, of the delivered layout at each corner in a session of its own
 CLOCK_REPORT = PLACED_SPEF=$(DELIVERED)/$(TOP).spef openroad -no_init -no_splash -threads 4 -exit scripts/clock_report.tcl
