@@ -101,8 +101,8 @@ foreach clock_name {mc_clk pclk} {
   }
 }
 
-# Drivers with no load, such as the unread bits of a macro's read port, carry
-# no parasitics and are left out.
+# Drivers with no load, such as the unread bits of a macro's read port and the
+# outputs of spare gates, carry no parasitics and are left out.
 proc loads {name} {
   set block [ord::get_db_block]
   set slash [string last / $name]
@@ -136,8 +136,6 @@ proc loads {name} {
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   fail "parasitic annotation not reported"
-} elseif {$unannotated > 1000} {
-  fail "$unannotated drivers have no parasitics from $spef_file"
 } elseif {[catch {
   set loaded {}
   foreach line [lrange [split $annotation "\n"] 1 end] {
