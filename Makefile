@@ -41,7 +41,7 @@ OWN := $(B)/$(if $(filter eco,$(DELIVERY)),own,own_$(DELIVERY))
 export VIEW_SOURCE := $(DELIVERY)
 export VIEW_FOLDER
 
-.PHONY: all grade own-checks clock-report clock-report-bad region-density sources generated synth floorplan pdn place legalize cts route finish eco_timing eco_leakage eco views abstract-report abstract-report-bad sdc-view-check sdc-view-check-bad worst-paths worst-paths-bad liberty-ports leakage-breakdown leakage-workload reports image ci ci-flow signoff signoff-closed signoff-eco signoff-metal metal metal-sources metal-netlist spare-check spare-check-bad spare-check-bad-group spare-check-bad-move spare-check-bad-tie clean FORCE
+.PHONY: all grade own-checks clock-report clock-report-bad region-density sources generated synth floorplan pdn place legalize cts route finish eco_timing eco_leakage eco views abstract-report abstract-report-bad sdc-view-check sdc-view-check-bad worst-paths worst-paths-bad liberty-ports leakage-breakdown leakage-workload reports image ci ci-flow signoff signoff-closed signoff-eco signoff-metal metal metal-sources metal-netlist metal-masks metal-bad spare-check spare-check-bad spare-check-bad-group spare-check-bad-move spare-check-bad-tie clean FORCE
 .DELETE_ON_ERROR:
 
 all: $(addprefix grade-,$(GRADES))
@@ -109,11 +109,10 @@ METAL_SRC := $(abspath build/metal_src)
 METAL_PATCHES := eco/metal_1_rtl.patch eco/metal_1_tb.patch
 METAL_TABLE := eco/metal_1_table.txt
 METAL_NETLIST := $(B)/metal/$(TOP)_synth.v
-METAL_RTL_FILES := $(patsubst $(abspath rtl)/%,$(METAL_SRC)/rtl/%,$(RTL_FILES))
 export METAL_SRC METAL_TABLE
 
 $(METAL_SRC)/sources.sum: FORCE
-	@$(call stage_sum,$(METAL_PATCHES) $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv)),)
+	@mkdir -p $(METAL_SRC) && $(call stage_sum,$(METAL_PATCHES) $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv)),)
 $(METAL_SRC)/rtl/$(TOP).sv: $(METAL_SRC)/sources.sum
 	rm -rf $(METAL_SRC)/rtl $(METAL_SRC)/tb
 	mkdir -p $(METAL_SRC)
@@ -127,6 +126,54 @@ $(METAL_NETLIST): $(STAMPS)/metal_netlist.sum
 	mkdir -p $(@D)
 	$(PYTHON) scripts/metal_netlist.py $(METAL_TABLE) $(NETLIST) $@
 metal-netlist: $(METAL_NETLIST)
+
+# synthesis of the patched copy, which finds the changed cones, and the proof of the metal netlist
+include tools/metal.mk
+
+# metal-only change on the delivered database: the table applied by query, the changed nets
+# routed in a scratch session with every other net held, spliced into the patched DEF, and
+# finished like the closed design
+$(STAMPS)/metal_eco.sum: $(B)/eco_leakage/$(TOP).odb FORCE
+	@$(call stage_sum,$(COMMON) flow/metal_eco.tcl $(METAL_TABLE) $(B)/eco_leakage/$(TOP).odb,)
+$(B)/metal_eco/$(TOP).def: $(STAMPS)/metal_eco.sum
+	mkdir -p $(B)/metal_eco $(B)/logs
+	INPUT_DB=$(B)/eco_leakage/$(TOP).odb METAL_TABLE=$(abspath $(METAL_TABLE)) OUTPUT_DIR=$(B)/metal_eco \
+	  $(call LAYOUT,metal_eco,metal_eco)
+
+$(STAMPS)/metal_route.sum: $(B)/metal_eco/$(TOP).def FORCE
+	@$(call stage_sum,flow/metal_route.tcl scripts/def_splice.py $(addprefix $(B)/metal_eco/,$(TOP).def changed_nets.txt branch_nets.txt),)
+$(B)/metal_route/$(TOP).odb: $(STAMPS)/metal_route.sum
+	mkdir -p $(B)/metal_route $(B)/logs
+	PATCHED_DEF=$(B)/metal_eco/$(TOP).def CHANGED_NETS=$(B)/metal_eco/changed_nets.txt BRANCH_NETS=$(B)/metal_eco/branch_nets.txt \
+	  OUTPUT_DIR=$(B)/metal_route \
+	  $(call LAYOUT,metal_route,metal_route)
+
+$(eval $(call final_stage,metal,$(B)/metal_route/$(TOP).odb))
+metal: $(B)/metal/$(TOP).gds
+
+# masks whose shapes differ between the delivered base and the metal revision
+metal-masks: $(B)/metal/$(TOP).gds
+	$(PYTHON_EXE) scripts/gds_masks.py $(B)/eco/$(TOP).gds $< > $(B)/metal/masks.txt
+	cat $(B)/metal/masks.txt
+
+# each step must fail on a bad input: a table line naming no spare, the splice fed the
+# unrouted patched DEF, and the mask list given a GDS cut short
+METAL_BAD := $(B)/metal_bad
+
+metal-bad: $(B)/metal/$(TOP).gds
+	mkdir -p $(METAL_BAD)
+	sed '0,/^spare_[0-9]*_/s//spare_nowhere_/' $(METAL_TABLE) > $(METAL_BAD)/table.txt
+	if INPUT_DB=$(B)/eco_leakage/$(TOP).odb METAL_TABLE=$(METAL_BAD)/table.txt OUTPUT_DIR=$(METAL_BAD) \
+	  $(call LAYOUT,metal_eco_bad,metal_eco); then echo "metal_eco applied a table line that names no spare"; exit 1; fi
+	grep -E '^metal_eco: FAIL' $(B)/logs/metal_eco_bad.log
+	if $(PYTHON) scripts/def_splice.py $(B)/metal_eco/$(TOP).def $(B)/metal_eco/$(TOP).def $(B)/metal_eco/changed_nets.txt \
+	  $(METAL_BAD)/spliced.def --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef > $(METAL_BAD)/splice.log 2>&1; then \
+	  echo "def_splice spliced nets that were never routed"; exit 1; fi
+	cat $(METAL_BAD)/splice.log
+	head -c 1000000 $< > $(METAL_BAD)/cut.gds
+	if $(PYTHON_EXE) scripts/gds_masks.py $(B)/eco/$(TOP).gds $(METAL_BAD)/cut.gds > $(METAL_BAD)/masks.log 2>&1; then \
+	  echo "gds_masks read a GDS cut short"; exit 1; fi
+	grep -E '^gds_masks: FAIL' $(METAL_BAD)/masks.log
 
 # views of the delivered database: timing, abstract and scan chains, then the constraints of each mode,
 # one session a corner
