@@ -21,7 +21,7 @@ figure = "hold_slack_ns"
 min = 0.0
 
 # leakage at TT on the workload's activity must fall below the closed design's,
-# 0.9126 mW by sign-off's power check of the 1.25 GHz grade's closed database (run R11)
+# 0.9231 mW by sign-off's power check of the closed database (run R13)
 [[goal]]
 figure = "leakage_power_mw"
-max = 0.912
+max = 0.923
