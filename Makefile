@@ -243,6 +243,9 @@ sdc-view-check-bad: $(VIEWS)/$(TOP).lef
 WORST_PATHS_STAGE ?= eco
 WORST_PATHS_SESSIONS := ss:func ff:func ss:shift ff:shift
 WORST_PATHS = openroad -no_init -no_splash -threads 4 -exit scripts/worst_paths.tcl
+# a metal revision's new paths end at the spare flops' D pins and the ports that the change moves
+METAL_ENDPOINTS = $(shell awk '$$2 == "D" && $$3 == "net" { print $$1 "/D" } $$3 == "port" { print $$4 }' $(METAL_TABLE))
+export NEW_ENDPOINTS = $(if $(filter metal,$(WORST_PATHS_STAGE)),$(METAL_ENDPOINTS))
 WORST_PATHS_PARTS = $(foreach session,$(WORST_PATHS_SESSIONS),$(OWN)/worst_paths_$(WORST_PATHS_STAGE)_$(subst :,_,$(session)))
 
 worst-paths:
@@ -352,7 +355,8 @@ own-checks: $(DELIVERED)/$(TOP).gds
 
 # spare groups of the delivered layout against the specification's targets, with the chain list that the
 # floorplan check wrote and the order that stitching wrote; a metal revision's pins follow its change table
-SPARE_CHECK = CHAIN_FILE=$(OWN)/scan_chains.txt STITCHED_CHAINS=$(B)/place/scan_chains.txt \
+SPARE_CHAINS ?= $(OWN)/scan_chains.txt
+SPARE_CHECK = CHAIN_FILE=$(SPARE_CHAINS) STITCHED_CHAINS=$(B)/place/scan_chains.txt \
   $(if $(filter metal,$(DELIVERY)),CHANGE_TABLE=$(METAL_TABLE) BASE_DEF=$(B)/eco/$(TOP).def) \
   openroad -no_init -no_splash -threads 2 -exit scripts/spare_check.tcl
 SPARE_BAD := $(OWN)/spare_bad

@@ -8,7 +8,8 @@ specification, which replaces the strip pairs by six filter columns per strip.
 A third round read the original plan again after the RTL freeze and raised
 three cases on resets and latency; each was run on the frozen design. A
 fourth round (DR-17 to DR-20) read the plan's section on the 1.25 GHz speed
-grade.
+grade, and a fifth (DR-21 to DR-24) its section on spare cells and metal-only
+changes.
 Each row gives the failing case, its severity, what was done, and the test or
 run that covers it. The first round's rows keep the plan's numbers (DR-1 to
 DR-16). Bench runs are named by their plusargs (``test=NAME``).
@@ -240,6 +241,45 @@ from its routed layouts (runs R10 and R11).
      - minor
      - every reset path is bounded to one period of its capturing clock: ``mc_rst_n`` and ``presetn`` to ``mc_clk`` registers by the ``mc_clk`` period, ``presetn`` to ``pclk`` registers by the ``pclk`` period, in both grades; ``mc_rst_n`` reaches no ``pclk`` register
      - reset rows of the worst-path record, which fail where a bound exceeds the capturing clock's period (seen to fail on R08 with release 1.0's constraints); sign-off's constrained and exceptions checks
+
+Fifth round: spare cells and metal-only changes
+-----------------------------------------------
+
+The plan's section on spare cells and the first metal-only change was read
+against release 1.1's RTL, constraints, flow and records before the spares
+were inserted. The spare groups themselves (count, spacing, flops through
+insertion, stitching, the tree and the leakage ECO, utilization, leakage and
+timing of the new paths) were found sound by the same reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 20
+
+   * - row
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - DR-21
+     - ``output_wait`` as "a beat offered and not taken" needs ``pred_ready`` in the same cycle; ``pred_valid & !beat_credit`` from the existing registers reads 1 in the first cycle of every beat after an idle cycle, so a translational 16x16 piece with ``pred_ready`` high sets it up to 64 times; ``rows_wait`` has no one-bit source (``rows_outstanding`` has eight bits)
+     - serious
+     - a spare flop registers ``pred_valid``, and ``output_wait`` is that copy and not ``beat_credit``; ``rows_wait`` is the OR of the eight ``rows_outstanding`` bits. The change needs eight flops (the ``pred_valid`` copy, two holding bits, two ``pclk`` copies and three read data registers, since ``apb_prdata`` is registered) and 37 gates (BANCHORY-MC specification, Metal-only changes)
+     - patched bench: ``test=registers`` holds ``pred_ready`` high through a sustained run and ``output_wait`` never reads 1, then low and it reads 1; a reference-cache stall sets ``rows_wait`` and it clears after; ``test=reset_mc`` and ``test=reset_apb`` reset in mid-stall
+   * - DR-22
+     - the crossing entry of the status handshake names ``u_registers.u_bridge.status_hold``; after the change the two new holding bits are spare instances, so the path from them into the ``pclk`` copies is an unlisted crossing and sign-off's crossings check fails in both grades
+     - serious
+     - each metal configuration adds a crossing entry that names the holding spares by instance (``spare_39_flop0``, ``spare_38_flop0``)
+     - sign-off's crossings check of both metal configurations
+   * - DR-23
+     - the router moves neighbouring wires and clock trunks when it routes an ECO, and fixed wiring and ``dont_touch`` do not stop it; a keep list of cells and pins alone would pass a revision whose ``mc_clk`` trunk moved, while the 1.125 GHz base has about 5 ps of hold at FF and a metal revision has no free cells to repair with
+     - serious
+     - the changed nets are routed in a scratch session from the DEF with every other net held as special wiring, and their wiring is spliced into the patched DEF; the metal configurations keep ``clock_tree`` and ``base_layers`` and name M1, V5 and M6 to M9 under ``layers``
+     - sign-off's frozen check of both metal configurations; the changed masks listed from the two GDS files of each grade
+   * - DR-24
+     - a metal revision whose sign-off netlist is a fresh synthesis of the patched RTL is compared with a netlist built independently, in which unchanged cones can be mapped differently; the delivered base already left 578 points undecided in a direct proof against the RTL (R08)
+     - serious
+     - the metal revision's netlist is the base's synthesized netlist with the change table applied by script, and make proves it equal to the patched RTL; the fresh synthesis of the patched RTL only finds the changed cones
+     - the proof of each grade's metal netlist against the patched RTL (make and CI), and sign-off's equiv check of each metal configuration
 
 The BIO arithmetic (4x4 window, filtered border, ``vx`` and ``vy`` limited to
 ±32) is the specification's own shift-based form. It was not compared with

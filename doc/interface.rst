@@ -222,9 +222,10 @@ access phase (``apb_pready`` high with ``apb_penable``). Unused bits read 0.
 ==========  ==============  ======  ===========  =====================================================
 address     name            access  side         content
 ==========  ==============  ======  ===========  =====================================================
-``0x000``   ``ID``          RO      ``pclk``     ``0x4D43_0100``
+``0x000``   ``ID``          RO      ``pclk``     ``0x4D43_0100`` in the base, ``0x4D43_0101`` in metal revision 1
 ``0x004``   ``CTRL``        RW      ``pclk``     bit 0 ``bio_enable`` (reset 1), bit 1 ``bgc_enable`` (reset 1)
-``0x008``   ``STATUS``      RO      ``mc_clk``   bit 0 busy (a command, window or beat is in flight)
+``0x008``   ``STATUS``      RO      ``mc_clk``   bit 0 busy (a command, window or beat is in flight);
+                                                 bits 1 and 2 in metal revision 1 only, see below
 ``0x00C``   ``PIECES``      RO      ``mc_clk``   pieces whose last beat has left, modulo 2^32
 ``0x010``   ``IGNORED``     RO      ``mc_clk``   selects that did not apply, modulo 2^32
 ``0x014``   ``CMD_ERRORS``  RO      ``mc_clk``   dropped block commands, modulo 2^32
@@ -237,6 +238,35 @@ copies, refreshed through a handshake at least every 32 ``pclk`` cycles, so a
 read can lag the counter by that long. The copies are cleared while the
 ``mc_clk`` domain is in reset and by ``presetn``, and read 0 until the first
 transfer after the reset has arrived.
+
+Revisions
+~~~~~~~~~
+
+The block is delivered as a base layout and as metal revisions of it, which
+change only metal and via layers. Software tells them apart by the low byte of
+``ID``, which counts metal revisions. Metal revision 1 adds two ``STATUS``
+bits that tell which side stalls the pipe. Both read 0 in the base.
+
+=======  ================  ================================================================
+bit      name              metal revision 1
+=======  ================  ================================================================
+1        ``rows_wait``     1 while rows of an accepted window request are still to arrive
+                           on ``ref_row_*``
+2        ``output_wait``   1 when a prediction beat was offered on ``pred_*`` in the
+                           previous ``mc_clk`` cycle and not taken (``pred_valid`` high and
+                           ``pred_ready`` low)
+=======  ================  ================================================================
+
+Both bits are levels sampled on ``mc_clk`` and copied with ``busy`` through the
+status handshake, so a read can lag them by up to 32 ``pclk`` cycles, and a
+stall shorter than that can be missed. ``output_wait`` never reads 1 while
+``pred_ready`` is held high. Under the resets both bits behave as ``busy``:
+while ``mc_rst_n`` is low a read of ``STATUS`` ends with ``apb_pslverr`` set and
+data 0; after either reset the copies read 0 until the first transfer after
+the reset has arrived. After ``mc_rst_n`` both bits are 0 in that transfer,
+since the unit has dropped all that was in flight. After ``presetn`` alone the
+``mc_clk`` side has kept running, so the first transfer shows the stall as it
+then stands.
 
 A change of ``CTRL`` reaches the ``mc_clk`` side through a handshake and
 applies to block commands whose first beat is accepted after it arrives.

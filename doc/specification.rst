@@ -503,6 +503,195 @@ their leakage (gate leakage only, since no channel joins the rails) is not
 counted in any power figure. The figures of the delivered layout are in the
 run record of the run that introduced them (run R08).
 
+Spare cells
+-----------
+
+Both grades carry spare cells in their base layers, so that a change that
+arrives after the base masks are made can be made in the metal and via layers
+alone. The cells are grouped. A group holds 15 RVT cells (7.4 um of row, about
+2.0 um2):
+
+=============================  =====  ===================================================
+cells                          count  use in a change
+=============================  =====  ===================================================
+``SDFHx1``                     2      a register, with ``D`` tied low and ``QN`` on the
+                                      scan chain; a load enable uses the group's ``AO22x1``
+``NAND2x1``, ``NOR2x1``        2, 2   any two-input function, wide ORs as a tree
+``INVx2``                      2      inversions, ``QN`` to ``Q``
+``AOI22x1``, ``OAI21x1``       1, 1   complex gates for clears and read data terms
+``XOR2x1``                     1      comparisons
+``AO22x1``                     1      a multiplexer, select and inverted select
+``BUFx4f``, ``BUFx2``          1, 1   a long net, or in series a hold delay
+``TIELOx1``                    1      holds every spare input of the group low
+=============================  =====  ===================================================
+
+RVT is used because a change is expected off the critical paths, and it keeps
+the spares' leakage least. Gate outputs are left open.
+
+Grid
+~~~~
+
+Groups stand on a grid of 16.2 um pitch (60 rows, 300 sites) in both
+directions, anchored half a pitch in from the core's northeast corner so that
+the last row and column of groups clear the north and east pin bands. The
+core's 24,684 um2 of rows outside the macros hold about 94 grid points, and
+the largest distance from a point of the rows to its nearest grid point is
+half the diagonal, 11.5 um. A grid point inside a macro's 2.16 um halo, the
+keep-out with its halo or the first 5 um inside the west, north and east
+edges is dropped. A group that would reach into one of these, or over a tap
+cell, moves to the nearest free place within a fifth of the pitch (3.24 um),
+so groups beside the window macros and the channel edges are kept. The
+placement of the first layout with spares (run R13) gave the groups below, by
+the regions of the floorplan's macro columns. The north-west band above the
+window macros is split at its mid-height (y 136.7 um) into the port-register
+band and the command and register band, and the east band runs up to the
+core's top edge.
+
+=======================================  ==========  ========  ========  ======  ==========
+region                                   rows (um2)  share     expected  groups  worst (um)
+=======================================  ==========  ========  ========  ======  ==========
+read channel between the window columns  2,216       9.0%      9.5       12      10.3
+lanes and BIO                            4,929       20.0%     21.2      18      11.2
+east band, beside the output pins        4,100       16.6%     17.6      21      10.9
+port-register band                       3,367       13.6%     14.5      18      11.7
+command and register band                3,525       14.3%     15.1      12      11.5
+north band east of the window columns    6,547       26.5%     28.1      25      11.4
+total                                    24,684      100%      106       106
+=======================================  ==========  ========  ========  ======  ==========
+
+The expected count is the region's share of the 106 groups. The worst
+distance is the largest distance from a point of the region's rows (sampled
+on a 2 um grid) to the centre of its nearest group. Every region is within
+two thirds and three halves of its share. The 106 groups add 1,590 cells and
+212 um2, 0.59% of the core. The own spare check holds every delivered layout
+to these targets: 85 to 115 groups, each complete and fixed, every region
+within that range of its share, at least four groups in the read channel and
+10 to 16 in the command and register band, at most 13 um from any point of the
+rows to a group, and none in the keep-out, a macro halo or a pin band.
+
+Clocks and scan
+~~~~~~~~~~~~~~~
+
+Spare flops are clocked from the ungated root of their region's clock, so a
+change never edits the clock tree: ``mc_clk`` everywhere, and the second flop
+of each group in the command and register band on ``pclk`` (12 ``pclk``
+spares). A change that needs a load enable builds it with the group's
+multiplexer. The flops are inserted before the chains are stitched and join
+them by location like every other flop, 2 x 106 of them, with ``SE`` on
+``scan_en``. Full scan and the shift simulation include them, and a metal
+change keeps their chain wiring.
+
+Insertion
+~~~~~~~~~
+
+The floorplan stage is unchanged. The placement stage inserts the groups after
+the first global placement, at their grid points, on legal sites, and fixes
+them (``FIRM``). The timing-driven placement, legalization, the tree, repair
+and the leakage ECO then place and size the logic around them and neither move
+nor swap a spare. Spare gates and the tie nets are ``dont_touch`` from
+insertion. The flops are not, so that the tree builder takes them as sinks;
+the tree stage marks them ``dont_touch`` once the tree is built. Equivalence
+and sign-off see the spares as cells without a functional output.
+
+Metal-only changes
+------------------
+
+A change that arrives once the base masks are made is built from the spare
+cells and their wiring alone, on each grade's delivered database, and
+released as a metal revision. The base keeps release 1.1's RTL and flow. The
+interface document gives what each revision shows at the registers.
+
+Metal revision 1
+~~~~~~~~~~~~~~~~
+
+The first change adds two ``STATUS`` bits that tell which side stalls the
+pipe and counts the revision in ``ID``:
+
+==================  ================  ================================================================
+register            base              metal revision 1
+==================  ================  ================================================================
+``ID``              ``0x4D43_0100``   ``0x4D43_0101``
+``STATUS`` bit 1    0                 ``rows_wait``: ``u_scheduler.rows_outstanding`` is not zero
+``STATUS`` bit 2    0                 ``output_wait``: a register copy of ``pred_valid``, and not
+                                      ``beat_credit``
+==================  ================  ================================================================
+
+``output_wait`` needs a register of its own, because ``pred_valid`` and
+``beat_credit`` alone read 1 in the first cycle of every beat after an idle
+cycle. Both bits are taken from registers, not from the ports, since
+``pred_ready`` has the least input slack. They travel with ``busy`` through
+the status handshake: a holding bit beside ``status_hold`` on ``mc_clk``,
+loaded and cleared as it is, and a copy beside ``copy_busy`` on ``pclk``.
+``apb_prdata`` is registered in the APB setup phase and its flops keep their
+inputs, so the new read data bits (``ID`` bit 0, ``STATUS`` bits 1 and 2) get
+registers of their own, loaded on the same condition, and are ORed into the
+port. The change takes eight flops and 37 gates:
+
+============================  ==============  ===========================================================
+groups                        region          function
+============================  ==============  ===========================================================
+``spare_76``                  port band       OR of the eight ``rows_outstanding`` bits, beside them
+``spare_66``                  port band       ``pred_valid`` copy (``mc_clk``, two buffers of hold
+                                              delay) and ``output_wait``, beside the output FIFO's flops
+``spare_39``, ``spare_38``    command band    holding bits of ``rows_wait`` and ``output_wait``
+                                              (``mc_clk``), their read data registers (``pclk``) and the
+                                              ORs into ``apb_prdata[1]`` and ``apb_prdata[2]``
+``spare_45``, ``spare_44``    command band    ``pclk`` copies of both bits
+``spare_40``                  command band    the read decode of ``ID`` and ``STATUS``, the ``ID`` bit 0
+                                              register and the OR into ``apb_prdata[0]``
+============================  ==============  ===========================================================
+
+A load-enabled bit uses its group's ``AOI22x1`` as the multiplexer on the
+ungated clock, selected by the enable of the clock gate of the register it
+follows, so the change never edits the clock tree. The clears need no reset
+net of their own: while that enable is high, the ``D`` input of
+``status_req`` (``status_ack``) equals the synchronized reset of its domain.
+
+Method
+~~~~~~
+
+The change is written as a patch to the RTL and to the testbench in ``eco/``,
+which make applies to copies (``build/metal_src``). The patched copy is
+synthesized only to find the changed cones. The cones are mapped by hand onto
+named spares in ``eco/metal_1_table.txt``, one line per spare pin with the
+net it joins: a new net, the net on a named pin of a register, clock gate or
+port of the base, or an output port that moves to the spare. Only names that
+synthesis and layout keep in both grades are used, so one table serves both.
+
+``scripts/metal_netlist.py`` applies the table to the base's synthesized
+netlist, which gives the metal revision's netlist for sign-off's equivalence.
+Make proves it equal to the patched RTL in two steps, the patched RTL against
+the patched copy's synthesized netlist and that netlist against the metal
+netlist, since a single proof of the RTL against the base netlist's cells
+left up to 1,029 points undecided.
+
+The layout stage ``metal_eco`` applies the same table by query to the grade's
+leakage ECO database and adds, moves and resizes no cell. The router moves
+neighbouring wires and clock trunks when it routes an ECO, so ``metal_route``
+routes only the changed nets (the new nets, nets that gain or lose a pin, the
+spares' tie nets and the moved ports' nets) in a scratch session from the
+patched DEF, in which every other net is held as special wiring, shape for
+shape. The changed nets are routed on M2 to M5, and their wiring is spliced
+into the patched DEF, which fails on any wire outside M2 to M5 and on any
+unrouted net. A net that gains a pin and already had wiring on M1 or M6 keeps
+it, and the new pin is joined by a branch. The finish stage then writes the
+revision's DEF, netlist, parasitics, constraints and GDS as for the base, and
+the views are written from it (``make DELIVERY=metal views``).
+
+Held layers
+~~~~~~~~~~~
+
+The change leaves every cell, the clock tree, the pins and the layers M1, V5,
+M6, V6 and M7 as they are. Each grade's metal configuration keeps ports,
+pins, pin order, outline, base layers and the clock tree against the leakage
+ECO's database and names M1, V5 and M6 to M9 under its held layers.
+``make metal-masks`` compares the base and metal GDS files layer by layer (a
+flattened XOR of each layer) and lists the masks that differ. Sign-off's
+layer comparison counts the M1 landing of every new V1 via on a spare's pin
+as an M1 change, although the landing lies inside the pin and the M1 mask is
+unchanged. That item is listed as a fault of the sign-off command, and the
+mask listing stands in for it.
+
 Internal interfaces
 -------------------
 

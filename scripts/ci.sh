@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # continuous integration: the bench and the checks of the sources, and each speed grade's flow through
-# global placement with its early sign-off, equivalence, floorplan, scan and threshold checks; the two
-# grades and the bench run side by side, each group in order, and the results are listed at the end
+# global placement with its early sign-off, equivalence, floorplan, spare, scan and threshold checks and
+# the proof of its metal revision's netlist; the two grades and the bench run side by side, each group in
+# order, and the results are listed at the end
 set -u
 cd "$(dirname "$0")/.."
 
@@ -68,6 +69,9 @@ grade() {
   step "early$suffix" signoff run "signoff/$config.toml" --early "$placed_def" -j "$THREADS" --out "$out/signoff_early$suffix"
   step "floorplan$suffix" floorplan_check "$grade" "$placed_def" "$out/scan_chains$suffix.txt"
   step "scan_shift$suffix" make scan-shift GRADE="$grade" THREADS="$THREADS" SCAN_CHAINS="$out/scan_chains$suffix.txt"
+  step "spares$suffix" make spare-check GRADE="$grade" DELIVERY=place SPARE_CHAINS="$(pwd)/$out/scan_chains$suffix.txt"
+  # metal revision 1: the change table on the synthesized netlist, proved equal to the patched rtl
+  step "metal_equivalence$suffix" make metal-netlist metal-equivalence GRADE="$grade" THREADS="$THREADS"
   step "vt_synth$suffix" tclsh scripts/vt_share.tcl "$synth"
   step "vt_placed$suffix" tclsh scripts/vt_share.tcl "$placed_netlist"
   if [ "$grade" = 1125 ]; then
@@ -78,10 +82,15 @@ grade() {
     step_fails scan_shift_bad_input make scan-shift GRADE="$grade" THREADS="$THREADS" SCAN_CHAINS="$out/bad_chains.txt"
     sed -E 's/_ASAP7_75t_(R|L) /_ASAP7_75t_SL /' "$placed_netlist" >"$out/all_slvt.v"
     step_fails vt_bad_input tclsh scripts/vt_share.tcl "$out/all_slvt.v"
+    step spares_bad_input make spare-check-bad GRADE="$grade" DELIVERY=place SPARE_CHAINS="$(pwd)/$out/scan_chains$suffix.txt"
+  else
+    step bench_metal_1250 signoff run signoff/banchory_mc_1250_metal.toml --only design,bench -j "$THREADS" --out "$out/signoff_bench_metal_1250"
   fi
 }
 
 start=$(date +%s)
+# the metal revision's patched copies, which both grades' groups read
+step metal_sources make metal-sources
 sources &
 grade 1125 banchory_mc "" &
 grade 1250 banchory_mc_1250 _1250 &
@@ -106,4 +115,4 @@ for status_file in "$out"/*.status; do
 done
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed in $(( ($(date +%s) - start) / 60 )) minutes"
-[ "$passed" -eq 27 ] && [ "$failed" -eq 0 ]
+[ "$passed" -eq 34 ] && [ "$failed" -eq 0 ]

@@ -382,6 +382,26 @@ if {$mode eq "func" && $corner eq "ss" && [catch {
   fail "clock gate table: $message"
 }
 
+# endpoints that the caller names, such as a metal change's new registers and ports, each with its
+# worst path at this corner in full: setup at the slow corner, hold at the fast one
+if {[info exists ::env(NEW_ENDPOINTS)] && [string trim $::env(NEW_ENDPOINTS)] ne ""} {
+  set delay [expr {$corner eq "ff" ? "min" : "max"}]
+  set rows_before [llength $rows]
+  foreach name $::env(NEW_ENDPOINTS) {
+    set target [expr {[string first / $name] > 0 ? [get_pins -quiet $name] : [get_ports -quiet $name]}]
+    if {![llength $target]} {
+      fail "new endpoint $name not found"
+      continue
+    }
+    kind "new path to $name" $delay -to $target
+  }
+  report ""
+  report "new endpoints at $corner: [llength $::env(NEW_ENDPOINTS)]"
+  foreach row [lrange $rows $rows_before end] {
+    report $row
+  }
+}
+
 # paths, with long data paths shortened to their ends
 proc trimmed {text} {
   set lines [split $text "\n"]
