@@ -41,13 +41,16 @@ OWN := $(B)/$(if $(filter eco,$(DELIVERY)),own,own_$(DELIVERY))
 export VIEW_SOURCE := $(DELIVERY)
 export VIEW_FOLDER
 
-.PHONY: all grade own-checks clock-report clock-report-bad region-density sources generated synth floorplan pdn place legalize cts route finish eco_timing eco_leakage eco views abstract-report abstract-report-bad sdc-view-check sdc-view-check-bad worst-paths worst-paths-bad liberty-ports leakage-breakdown leakage-workload reports image ci ci-flow signoff signoff-closed signoff-eco signoff-metal metal metal-sources metal-netlist metal-masks metal-bad spare-check spare-check-bad spare-check-bad-group spare-check-bad-move spare-check-bad-tie clean FORCE
+.PHONY: all grade own-checks clock-report clock-report-bad region-density sources generated synth floorplan pdn place legalize cts route finish eco_timing eco_leakage eco views abstract-report abstract-report-bad sdc-view-check sdc-view-check-bad worst-paths worst-paths-bad liberty-ports leakage-breakdown leakage-workload reports image ci ci-flow signoff signoff-closed signoff-eco signoff-metal metal-grade metal metal-sources metal-netlist metal-masks metal-bad metal-mutants spare-check spare-check-bad spare-check-bad-group spare-check-bad-move spare-check-bad-tie clean FORCE
 .DELETE_ON_ERROR:
 
 all: $(addprefix grade-,$(GRADES))
 grade-%:
 	$(MAKE) GRADE=$* grade
-grade: finish eco views image sources generated
+grade: finish eco views image sources generated metal-grade
+# metal revision 1 of the grade and its views
+metal-grade: metal metal-netlist metal-sources
+	$(MAKE) DELIVERY=metal views
 
 # content stamps: a stage runs again when the content of an input changes, not its date
 stage_sum = mkdir -p $(STAMPS) && { cat $(1); echo '$(2)'; } | sha256sum > $@.new && \
@@ -129,6 +132,7 @@ metal-netlist: $(METAL_NETLIST)
 
 # synthesis of the patched copy, which finds the changed cones, and the proof of the metal netlist
 include tools/metal.mk
+include tools/metal_mutants.mk
 
 # metal-only change on the delivered database: the table applied by query, the changed nets
 # routed in a scratch session with every other net held, spliced into the patched DEF, and
@@ -324,20 +328,28 @@ ci-flow: place
 ci:
 	bash scripts/ci.sh
 
-# the four whole sign-offs, two at a time for memory (each grade's closed design beside its leakage
-# recovery), then the own checks of both grades, which would run the machine out of memory beside them;
+# the six whole sign-offs, two at a time for memory (each grade's closed design beside its leakage
+# recovery, then both metal revisions), then the own checks of both grades' bases and metal revisions, which
+# would run the machine out of memory beside them;
 # SIGNOFF_FLAGS=--release for a release
 SIGNOFF_JOBS ?= 7
 SIGNOFF_FLAGS ?=
 signoff: all
 	$(MAKE) GRADE=1125 -j2 signoff-closed signoff-eco
 	$(MAKE) GRADE=1250 -j2 signoff-closed signoff-eco
+	$(MAKE) -j2 signoff-metal-1125 signoff-metal-1250
 	$(MAKE) GRADE=1125 own-checks
+	$(MAKE) GRADE=1125 DELIVERY=metal own-checks
 	$(MAKE) GRADE=1250 own-checks
+	$(MAKE) GRADE=1250 DELIVERY=metal own-checks
+signoff-metal-%:
+	$(MAKE) GRADE=$* signoff-metal
 signoff-closed: grade
 	$(SIGNOFF) signoff/$(CONFIG).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(CONFIG)
 signoff-eco: grade
 	$(SIGNOFF) signoff/$(CONFIG)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(CONFIG)_eco
+signoff-metal: grade
+	$(SIGNOFF) signoff/$(CONFIG)_metal.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(CONFIG)_metal
 
 # the project's own checks of what the sign-off command does not measure, on the delivered netlist
 own-checks: $(DELIVERED)/$(TOP).gds
@@ -347,6 +359,7 @@ own-checks: $(DELIVERED)/$(TOP).gds
 	PLACED_DEF=$(DELIVERED)/$(TOP).def SYNTH_NETLIST=$(NETLIST) CHAIN_FILE=$(OWN)/scan_chains.txt \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/floorplan_check.tcl
 	$(MAKE) spare-check spare-check-bad
+	$(if $(filter metal,$(DELIVERY)),$(MAKE) metal-equivalence metal-mutants metal-masks)
 	$(MAKE) scan-shift PLACED_NETLIST=$(DELIVERED)/$(TOP).v SCAN_CHAINS=$(OWN)/scan_chains.txt
 	$(MAKE) clock-report
 	$(MAKE) region-density

@@ -256,6 +256,7 @@ foreach object [concat [lmap spare $spares { $block findInst $spare }] [dict key
 
 # the edits: new nets, joins, then the ports
 set created [dict create]
+set renamed 0
 dict for {name iterms} $groups {
   set driver [dict get $net_drivers $name]
   set net [$driver getNet]
@@ -264,6 +265,7 @@ dict for {name iterms} $groups {
   } else {
     puts "metal_eco: $name is the net of [[$driver getInst] getName]/[[$driver getMTerm] getName], [$net getName] until now"
     $net rename $name
+    incr renamed
   }
   foreach iterm $iterms {
     if {[$iterm getNet] ne $net} {
@@ -336,5 +338,7 @@ dict for {net iterms} $branches {
   puts $channel [join [concat [list [$net getName]] [lmap iterm $iterms { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]]]
 }
 close $channel
-puts "metal_eco: [llength $connections] connections on [llength $spares] spares, [dict size $groups] new nets, [llength $port_moves] ports moved, [dict size $changed] nets to reroute, [dict size $branches] nets kept with a branch"
+puts "metal_eco: [llength $connections] connections on [llength $spares] spares, [dict size $groups] nets named in the table\
+  ($renamed of them scan nets of spare flops), [llength $port_moves] ports moved; nets to reroute [dict size $changed],\
+  kept with a branch [dict size $branches]"
 write_def $output/$top.def

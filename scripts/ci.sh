@@ -85,6 +85,7 @@ grade() {
     step spares_bad_input make spare-check-bad GRADE="$grade" DELIVERY=place SPARE_CHAINS="$(pwd)/$out/scan_chains$suffix.txt"
   else
     step bench_metal_1250 signoff run signoff/banchory_mc_1250_metal.toml --only design,bench -j "$THREADS" --out "$out/signoff_bench_metal_1250"
+    step metal_mutants make metal-mutants GRADE="$grade" THREADS="$THREADS"
   fi
 }
 
@@ -115,4 +116,4 @@ for status_file in "$out"/*.status; do
 done
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed in $(( ($(date +%s) - start) / 60 )) minutes"
-[ "$passed" -eq 34 ] && [ "$failed" -eq 0 ]
+[ "$passed" -eq 35 ] && [ "$failed" -eq 0 ]
