@@ -311,7 +311,7 @@ $(B)/reports/layout.png: $(B)/eco/$(TOP).gds
 $(B)/reports/layout_small.png: $(B)/eco/$(TOP).gds
 	IMAGE_FILE=$@ IMAGE_RESOLUTION=0.6 $(PICTURE)
 $(B)/reports/spares.png: $(B)/eco/$(TOP).gds
-	IMAGE_FILE=$@ IMAGE_CELLS='spare_*' $(PICTURE)
+	$(PYTHON_EXE) scripts/spare_picture.py $< $(B)/eco/$(TOP).def $@
 image: $(B)/reports/layout.png $(B)/reports/layout_small.png $(B)/reports/spares.png
 
 # the sign-off power sources follow the grid; the committed copy is refreshed when they change
