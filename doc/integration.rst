@@ -84,6 +84,35 @@ The 1.25 GHz grade draws more power because it switches more often, and
 because its netlist, synthesized and repaired at 800 ps, holds more LVT and
 SLVT cells and 2,230 more hold buffers than the 1.125 GHz grade's.
 
+Revisions
+---------
+
+Each grade is delivered as a base layout and as metal revision 1 of it. The
+base of release 1.2 carries 106 groups of spare cells and otherwise keeps
+release 1.1's RTL and flow. Metal revision 1 adds the ``STATUS`` bits
+``rows_wait`` and ``output_wait`` and reads ``ID`` 0x4D43_0101 (interface
+document, Revisions). It changes only M2 to M5 and the vias V1 to V4: every
+cell, pin, the outline, the supply straps, M6 and M7 and the clock tree are
+those of the base, so the SoC takes either revision into the same floorplan
+and the same grid.
+
+=====================================  ==============================  ==============================
+item                                   base                            metal revision 1
+=====================================  ==============================  ==============================
+views                                  ``build/GRADE/views/``          ``build/GRADE/metal_views/``
+``ID``                                 0x4D43_0100                     0x4D43_0101
+spare groups free                      106                             99 (45 cells of 7 groups used)
+``apb_prdata[0]`` to ``[2]`` driver    output buffer                   spare ``NAND2x1`` /
+                                                                       ``OAI21x1``
+scan chains                            212 spare flops in the chains   the same chains and order
+=====================================  ==============================  ==============================
+
+The three read data bits that the revision ORs at the port are driven by
+spare gates, so their clock-to-output in the revision's timing views differs
+from the base's; the APB budget (50% of the ``pclk`` period) is met with more
+than 2.2 ns to spare in both grades (run R14). The views of each revision are
+written from its own database, one corner a session, as for the base.
+
 Outline and pins
 ----------------
 

@@ -259,11 +259,19 @@ bit      name              metal revision 1
 
 Both bits are levels sampled on ``mc_clk`` and copied with ``busy`` through the
 status handshake, so a read can lag them by up to 32 ``pclk`` cycles, and a
-stall shorter than that can be missed. ``output_wait`` never reads 1 while
-``pred_ready`` is held high. Under the resets both bits behave as ``busy``:
-while ``mc_rst_n`` is low a read of ``STATUS`` ends with ``apb_pslverr`` set and
-data 0; after either reset the copies read 0 until the first transfer after
-the reset has arrived. After ``mc_rst_n`` both bits are 0 in that transfer,
+stall shorter than that can be missed. They are taken from the unit's
+registers, up to two ``mc_clk`` cycles after the ports show the stall. A bit
+that reads 1 reads with ``busy`` at 1 in the same read, and ``output_wait``
+never reads 1 while ``pred_ready`` is held high.
+
+Under the resets both bits behave as ``busy``. A read that starts in the first
+three ``pclk`` cycles after ``mc_rst_n`` falls, before the ``pclk`` side has
+seen the reset, can still complete with the last copy. Later reads of
+``STATUS`` while ``mc_rst_n`` is low end with ``apb_pslverr`` set and data 0.
+After either reset the copies read 0 until the first transfer after the reset
+has arrived, and reads in the first ``pclk`` cycles after ``presetn`` is
+released can end with ``apb_pslverr`` set and data 0 until the ``mc_clk`` side
+is seen up again. After ``mc_rst_n`` both bits are 0 in the first transfer,
 since the unit has dropped all that was in flight. After ``presetn`` alone the
 ``mc_clk`` side has kept running, so the first transfer shows the stall as it
 then stands.
