@@ -10,6 +10,26 @@ proc stop {text} {
   exit 1
 }
 
+# the port's own buffer, which the base puts between every port and the logic: the input
+# buffer that the port drives, or the output buffer that drives the port
+proc port_buffer {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    if {[$bterm getIoType] eq "INPUT" && [$iterm isInputSignal]} {
+      return $inst
+    }
+    if {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal]} {
+      return $inst
+    }
+  }
+  return ""
+}
+
 # change table
 set connections {}
 set functions [dict create]
@@ -79,7 +99,9 @@ foreach connection $connections {
         if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} {
           stop "$where: no input port $target"
         }
-        set net [$bterm getNet]
+        # a spare joins the input behind the port's buffer, so that the port still meets a buffer alone
+        set buffer [port_buffer $bterm]
+        set net [expr {$buffer eq "" ? [$bterm getNet] : [[$buffer findITerm Y] getNet]}]
       } else {
         set target_inst [$block findInst [string range $target 0 [expr {$slash - 1}]]]
         if {$target_inst eq "NULL"} {
@@ -123,12 +145,13 @@ foreach connection $connections {
             }
           }
         }
-        lappend port_moves [list $bterm $iterm]
+        lappend port_moves [list $bterm $iterm [port_buffer $bterm]]
       } else {
         if {$output_pin} {
           stop "$where: $spare/$pin is an output, and the net of $target has its driver"
         }
-        lappend joins [list $iterm [$bterm getNet]]
+        set buffer [port_buffer $bterm]
+        lappend joins [list $iterm [expr {$buffer eq "" ? [$bterm getNet] : [[$buffer findITerm A] getNet]}]]
         lappend was_ports [list $where $target]
       }
     }
@@ -225,8 +248,8 @@ foreach entry $joins {
   dict lappend gaining $net $iterm
 }
 foreach entry $port_moves {
-  lassign $entry bterm iterm
-  dict set losing [$bterm getNet] 1
+  lassign $entry bterm iterm buffer
+  dict set losing [expr {$buffer eq "" ? [$bterm getNet] : [[$buffer findITerm A] getNet]}] 1
 }
 
 # A net with wiring on M1, or on M6 and above, keeps it, since rerouting it on M2 to M5
@@ -281,18 +304,34 @@ foreach entry $joins {
   $iterm connect $net
 }
 # a moved port keeps its name on its net, and the old net is renamed was_ and the port's
-# name in word characters, as in the metal revision's synthesized netlist
+# name in word characters, as in the metal revision's synthesized netlist; where the base
+# drives the port through a buffer, the spare drives that buffer's input instead, and the
+# buffer's old input net is the was_ net
 foreach entry $port_moves {
-  lassign $entry bterm iterm
+  lassign $entry bterm iterm buffer
   set port [$bterm getName]
-  set old [$bterm getNet]
   if {[$iterm getNet] ne "NULL"} {
     stop "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] drives a net and cannot drive port $port as well"
   }
+  regsub -all {\W} $port _ was
+  set was was_[string trim $was _]
+  if {$buffer ne ""} {
+    set input [$buffer findITerm A]
+    set old [$input getNet]
+    $input disconnect
+    if {[$block findNet $was] ne "NULL"} {
+      stop "net $was already exists"
+    }
+    $old rename $was
+    set net [odb::dbNet_create $block metal_[string range $was 4 end]]
+    $input connect $net
+    $iterm connect $net
+    dict set created $net 1
+    continue
+  }
+  set old [$bterm getNet]
   $bterm disconnect
   if {[$old getName] eq $port} {
-    regsub -all {\W} $port _ was
-    set was was_[string trim $was _]
     if {[$block findNet $was] ne "NULL"} {
       stop "net $was already exists"
     }

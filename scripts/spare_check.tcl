@@ -763,13 +763,32 @@ dict for {key value} $listed {
     }
     pin {
       set base_net [net_of_pin $target]
-      if {$base_net eq "" || $base_net eq "NULL" || $base_net ne $net} {
+      # an input port's target may be taken behind the port's buffer
+      set behind {}
+      if {$base_net ne "" && $base_net ne "NULL" && [string first / $target] < 0} {
+        foreach iterm [$base_net getITerms] {
+          if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend behind [[[$iterm getInst] findITerm Y] getNet]
+          }
+        }
+      }
+      if {$base_net eq "" || $base_net eq "NULL" || ($base_net ne $net && $net ni $behind)} {
         lappend table_problems "$name/$pin is on $net_name, not on the net of $target"
       }
     }
     port {
-      set joined [expr {$net ne "NULL" && [lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] $target] >= 0}]
-      if {!$joined || [llength [drivers_of $net]] != 1} {
+      # the spare drives the port, or the input of the port's buffer, which alone drives it
+      set port_net $net
+      if {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            set port_net [[$inst findITerm Y] getNet]
+          }
+        }
+      }
+      set joined [expr {$port_net ne "NULL" && [lsearch -exact [lmap bterm [$port_net getBTerms] {$bterm getName}] $target] >= 0}]
+      if {!$joined || [llength [drivers_of $net]] != 1 || [llength [drivers_of $port_net]] != 1} {
         lappend table_problems "$name/$pin on $net_name does not drive port $target alone"
       }
     }
