@@ -11,7 +11,8 @@ proc stop {text} {
 }
 
 # the port's own buffer, which the base puts between every port and the logic: the input
-# buffer that the port drives, or the output buffer that drives the port
+# buffer that the port drives, or the output buffer that drives the port; hold repair may
+# have made it a delay cell
 proc port_buffer {bterm} {
   set net [$bterm getNet]
   if {$net eq "NULL"} {
@@ -19,7 +20,7 @@ proc port_buffer {bterm} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
     if {[$bterm getIoType] eq "INPUT" && [$iterm isInputSignal]} {
       return $inst
     }

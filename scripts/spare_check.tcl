@@ -767,7 +767,7 @@ dict for {key value} $listed {
       set behind {}
       if {$base_net ne "" && $base_net ne "NULL" && [string first / $target] < 0} {
         foreach iterm [$base_net getITerms] {
-          if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
             lappend behind [[[$iterm getInst] findITerm Y] getNet]
           }
         }
@@ -782,7 +782,7 @@ dict for {key value} $listed {
       if {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
         foreach iterm [$net getITerms] {
           set inst [$iterm getInst]
-          if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+          if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
             set port_net [[$inst findITerm Y] getNet]
           }
         }
