@@ -186,6 +186,39 @@ this table.
      - 0 router, 0 deck beyond the stock markers
      - 21,800 um2, 60%
      - ``R12_release_1_1.rst``
+   * - R13
+     - 1.125 GHz
+     - 80c4507
+     - spare groups, GDS, both ECOs; whole sign-off of the closed design, the ECO's in two runs (the first killed for memory)
+     - +18.8 ps (sign-off +24.7; +10.2 after recovery, flow)
+     - 0
+     - +6.2 ps (sign-off +5.8; +5.9 after recovery)
+     - 0
+     - 0 router, 0 deck beyond the stock markers
+     - 21,830 um2, 60%
+     - ``R13_spare_base.rst``
+   * - R13
+     - 1.25 GHz
+     - 80c4507
+     - spare groups, GDS, both ECOs, whole sign-off of both
+     - +15.4 ps (sign-off +20.3; +16.1 after recovery)
+     - 0
+     - +7.3 ps (sign-off +7.1; +7.3 after recovery)
+     - 0
+     - 0 router, 0 deck beyond the stock markers
+     - 22,024 um2, 61%
+     - ``R13_spare_base.rst``
+   * - R14
+     - both
+     - 4bbf6bf, d966adb
+     - metal revision 1 on R13's delivered bases; first layouts failed sign-off's port check, second layouts keep the port buffers
+     - new paths +304.2 / +205.6 ps
+     - 0
+     - new paths +34.9 / +34.9 ps
+     - 0
+     - 0 router
+     - unchanged (no cell added)
+     - ``R14_metal_revision_1.rst``
 
 Synthesis of the array at four and five lanes, which set ``LANES``, is
 recorded in ``lane_count.rst``.
