@@ -674,7 +674,10 @@ patched DEF, in which every other net is held as special wiring, shape for
 shape. The changed nets are routed on M2 to M5, and their wiring is spliced
 into the patched DEF, which fails on any wire outside M2 to M5 and on any
 unrouted net. A net that gains a pin and already had wiring on M1 or M6 keeps
-it, and the new pin is joined by a branch. The finish stage then writes the
+it, and the new pin is joined by a branch. Every port keeps the buffer that
+the base put between it and the logic: a spare that reads an input port
+joins the net behind the port's buffer, and a spare that drives an output
+port drives that port's buffer (run R14). The finish stage then writes the
 revision's DEF, netlist, parasitics, constraints and GDS as for the base, and
 the views are written from it (``make DELIVERY=metal views``).
 

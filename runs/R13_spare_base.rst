@@ -153,3 +153,13 @@ static IR drop           1.20%           1.51%
 power, workload          66.91 mW        75.74 mW
 leakage, TT              0.8714 mW       0.9231 mW
 =======================  ==============  ==============
+
+Both leakage ECOs took their goals from these closed figures (0.871 and
+0.923 mW). The 1.25 GHz ECO's whole run passed 30 checks and failed only
+``record``: setup +16.1 ps, hold +7.3 ps, leakage 0.9231 -> 0.9026 mW, 5,890
+cells swapped and none added or moved. The 1.125 GHz ECO's whole run was
+killed by the kernel for memory (three sign-offs and a simulator build side
+by side) after 21 checks had passed, among them slack, corners, frozen,
+equiv, lvs, bench and rtl (hold +5.9 ps at FF in its timing reports). Of its
+other checks, run again on their own, power, IR drop, exceptions, constrained, clocks and sdc passed, and mutants, drc and goals were still running when this record was written. Its leakage on the workload is
+0.8535 mW by that run's power check, against 0.8714 mW closed.

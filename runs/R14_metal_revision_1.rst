@@ -96,9 +96,10 @@ vias a grade; the cause was not found.
 New paths
 ---------
 
-Worst path into each new endpoint from the worst-path record of each metal
-revision (``make DELIVERY=metal WORST_PATHS_STAGE=metal worst-paths``), setup
-at SS and hold at FF in ``func`` (ps); the full paths are in the record:
+Worst path into each new endpoint from the worst-path record of each second
+metal layout (``make DELIVERY=metal WORST_PATHS_STAGE=metal worst-paths``),
+setup at SS and hold at FF in ``func`` (ps); the full paths are in
+``runs/excerpts/worst_paths_metal*.txt``:
 
 ========================================  ================  ================
 endpoint                                  1.125 GHz         1.25 GHz
@@ -106,15 +107,19 @@ endpoint                                  1.125 GHz         1.25 GHz
 ========================================  ================  ================
 ``spare_66_flop0/D`` (``pred_valid``      560.5 / 67.1      496.3 / 59.3
 copy)
-``spare_39_flop0/D`` (``rows_wait``       315.6 / 51.0      210.4 / 48.0
+``spare_39_flop0/D`` (``rows_wait``       320.6 / 51.0      210.1 / 48.1
 holding bit)
-``spare_38_flop0/D`` (``output_wait``     304.2 / 49.7      205.6 / 51.5
+``spare_38_flop0/D`` (``output_wait``     309.6 / 49.7      205.6 / 51.6
 holding bit)
-``spare_45_flop1/D``, ``spare_44_flop1``  644.3 / 59.8      560.5 / 57.6
+``spare_45_flop1/D``, ``spare_44_flop1``  643.5 / 61.6      558.9 / 58.1
 (copies, ``pclk``)
-read data registers (``pclk``)            1,792.7 / 34.9    1,742.1 / 34.9
-``apb_prdata[0]`` to ``[2]``              2,262.8 / 56.1    2,253.0 / 48.6
+read data registers (``pclk``)            1,790.7 / 61.0    1,744.3 / 59.7
+``apb_prdata[0]`` to ``[2]``              2,197.0 / 77.9    2,178.3 / 70.2
 ========================================  ================  ================
+
+On the first layouts, where ``apb_paddr`` fed the decode ahead of its port
+buffers, the read data registers had 34.9 ps of hold in both grades; behind
+the buffers they have 61.0 and 59.7 ps.
 
 The worst setup and hold of the whole design are those of the base in both
 grades, and every session of the record passes.
@@ -147,4 +152,39 @@ repair had made the APB port buffers ``HB1xp67`` delay cells; the rule now
 takes either. The synthesized metal netlist has no port buffers and is
 unchanged.
 
-@@R14SIGNOFF
+Sign-off of the second layouts
+------------------------------
+
+``signoff run`` with ``--only electrical,frozen,equiv,lvs,slack,crossings,structure,routing``
+on each grade's second metal layout (a whole run did not fit in the time
+left; the first 1.125 GHz run of this set was killed for memory beside CI and
+ran again alone):
+
+==============================  ================  ================
+check (sign-off)                1.125 GHz         1.25 GHz
+==============================  ================  ================
+electrical (port buffers too)   pass, 13 of 13    pass, 13 of 13
+equiv (metal netlist)           pass              pass
+lvs                             pass              pass
+slack, setup / hold             +15.4 / +5.9 ps   +16.1 / +7.3 ps
+crossings (holding spares)      pass, 11 of 11    pass, 11 of 11
+structure, routing              pass              pass
+frozen                          open: M1 only     open: M1 only
+cells added / removed /         0 / 0 / 0 / 0     0 / 0 / 0 / 0
+resized / moved
+nets rerouted                   87                87
+M1 items (new V1 landings)      85                85
+==============================  ================  ================
+
+The slack of the metal revisions equals that of their bases, since no new path
+comes near the base's worst. The first 1.125 GHz whole run, on the first
+layout, also passed bench, coverage, mutants, gatesim, rtl, power, ir, drc,
+sdc and the other timing checks, with setup +15.4 ps, hold +5.9 ps, 66.71 mW
+on the workload, leakage 0.8535 mW and 1.18% static drop
+(``runs/excerpts/signoff_R14_first_banchory_mc_metal.txt``).
+
+The ``frozen`` check's M1 item counts the M1 landing of every new V1 via on a
+spare's pin as an M1 change, although each landing lies inside the pin and
+the M1 mask is unchanged by the mask listing. It stands in
+``signoff/pending`` as a fault of the sign-off command, so the metal
+configurations read SIGNOFF OPEN at best, not PASS.

@@ -212,9 +212,9 @@ this table.
      - both
      - 4bbf6bf, d966adb
      - metal revision 1 on R13's delivered bases; first layouts failed sign-off's port check, second layouts keep the port buffers
-     - new paths +304.2 / +205.6 ps
+     - new paths +309.6 / +205.6 ps
      - 0
-     - new paths +34.9 / +34.9 ps
+     - new paths +49.7 / +48.1 ps
      - 0
      - 0 router
      - unchanged (no cell added)
