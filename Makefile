@@ -41,7 +41,7 @@ OWN := $(B)/$(if $(filter eco,$(DELIVERY)),own,own_$(DELIVERY))
 export VIEW_SOURCE := $(DELIVERY)
 export VIEW_FOLDER
 
-.PHONY: all grade own-checks clock-report clock-report-bad region-density sources generated synth floorplan pdn place legalize cts route finish eco_timing eco_leakage eco views abstract-report abstract-report-bad sdc-view-check sdc-view-check-bad worst-paths worst-paths-bad liberty-ports leakage-breakdown leakage-workload reports image ci ci-flow signoff signoff-closed signoff-eco signoff-metal metal-grade metal metal-sources metal-netlist metal-masks metal-bad metal-mutants spare-check spare-check-bad spare-check-bad-group spare-check-bad-move spare-check-bad-tie clean FORCE
+.PHONY: all grade own-checks clock-report clock-report-bad region-density sources generated synth floorplan pdn place legalize cts route finish eco_timing eco_leakage eco views abstract-report abstract-report-bad sdc-view-check sdc-view-check-bad view-corners view-corners-bad worst-paths worst-paths-bad liberty-ports leakage-breakdown leakage-workload reports image ci ci-flow signoff signoff-verdicts signoff-closed signoff-eco signoff-metal metal-grade metal metal-sources metal-netlist metal-masks metal-bad metal-mutants spare-check spare-check-bad spare-check-bad-group spare-check-bad-move spare-check-bad-tie clean FORCE
 .DELETE_ON_ERROR:
 
 all: $(addprefix grade-,$(GRADES))
@@ -53,8 +53,9 @@ metal-grade: metal metal-netlist metal-sources
 	$(MAKE) DELIVERY=metal views
 
 # content stamps: a stage runs again when the content of an input changes, not its date
-stage_sum = mkdir -p $(STAMPS) && { cat $(1); echo '$(2)'; } | sha256sum > $@.new && \
-  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# (the new sum's name carries the shell's process number, since both grades check the shared stamps)
+stage_sum = mkdir -p $(STAMPS) && { cat $(1); echo '$(2)'; } | sha256sum > $@.$$$$.new && \
+  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 COMMON := flow/setup.tcl flow/grades.tcl flow/report.tcl $(SDC) tools/tools.mk
 
@@ -242,6 +243,21 @@ sdc-view-check-bad: $(VIEWS)/$(TOP).lef
 	  echo "sdc view check passed the fast corner's constraints at the slow corner"; exit 1; fi
 	grep -E '^FAIL' $(SDC_CHECK_DIR)/bad/view.log
 
+# corner order of the timing views: every delay table smaller at FF than at TT, and at TT than at SS,
+# so that no view carries another corner's delays; it must fail on the slow view renamed as the fast one
+VIEW_CORNER_FILES = $(foreach corner,ss tt,$(VIEWS)/$(TOP)_$(corner).lib)
+view-corners: $(VIEWS)/$(TOP).lef
+	mkdir -p $(OWN)
+	$(PYTHON) scripts/view_corners.py $(OWN)/view_corners.txt $(VIEW_CORNER_FILES) $(VIEWS)/$(TOP)_ff.lib
+
+view-corners-bad: $(VIEWS)/$(TOP).lef
+	mkdir -p $(OWN)/view_corners_bad
+	sed 's/^library("$(TOP)_ss")/library("$(TOP)_ff")/' $(VIEWS)/$(TOP)_ss.lib > $(OWN)/view_corners_bad/$(TOP)_ff.lib
+	if $(PYTHON) scripts/view_corners.py $(OWN)/view_corners_bad/report.txt $(VIEW_CORNER_FILES) \
+	  $(OWN)/view_corners_bad/$(TOP)_ff.lib > $(OWN)/view_corners_bad/log.txt 2>&1; then \
+	  echo "view corner check passed the slow view as the fast one"; exit 1; fi
+	grep -c '^FAIL' $(OWN)/view_corners_bad/report.txt
+
 # worst path of each kind, and the macro paths, of a routed database: setup at SS and hold at FF in func,
 # both in shift, each corner and mode in a session of its own; the summaries lead the joined report
 WORST_PATHS_STAGE ?= eco
@@ -328,28 +344,41 @@ ci-flow: place
 ci:
 	bash scripts/ci.sh
 
+# both grades built side by side (the patched sources, which they share, first), then
 # the six whole sign-offs, two at a time for memory (each grade's closed design beside its leakage
 # recovery, then both metal revisions), then the own checks of both grades' bases and metal revisions, which
-# would run the machine out of memory beside them;
+# would run the machine out of memory beside them; a failing sign-off does not stop the others or the own
+# checks, and the last step lists each run's verdict line and fails unless every one is SIGNOFF PASS;
 # SIGNOFF_FLAGS=--release for a release
 SIGNOFF_JOBS ?= 7
 SIGNOFF_FLAGS ?=
-signoff: all
-	$(MAKE) GRADE=1125 -j2 signoff-closed signoff-eco
-	$(MAKE) GRADE=1250 -j2 signoff-closed signoff-eco
-	$(MAKE) -j2 signoff-metal-1125 signoff-metal-1250
+SIGNOFF_CONFIGS := $(TOP) $(TOP)_eco $(TOP)_metal $(TOP)_1250 $(TOP)_1250_eco $(TOP)_1250_metal
+signoff:
+	$(MAKE) metal-sources
+	$(MAKE) -j2 all
+	-$(MAKE) GRADE=1125 -j2 -k signoff-closed signoff-eco
+	-$(MAKE) GRADE=1250 -j2 -k signoff-closed signoff-eco
+	-$(MAKE) -j2 -k signoff-metal-1125 signoff-metal-1250
 	$(MAKE) GRADE=1125 own-checks
 	$(MAKE) GRADE=1125 DELIVERY=metal own-checks
 	$(MAKE) GRADE=1250 own-checks
 	$(MAKE) GRADE=1250 DELIVERY=metal own-checks
+	$(MAKE) signoff-verdicts
+signoff-verdicts:
+	@status=0; for config in $(SIGNOFF_CONFIGS); do \
+	  verdict=$$(tail -n 1 build/signoff/$$config.log 2>/dev/null); echo "$$config: $${verdict:-no verdict}"; \
+	  case "$$verdict" in "SIGNOFF PASS "*) ;; *) status=1 ;; esac; done; exit $$status
 signoff-metal-%:
 	$(MAKE) GRADE=$* signoff-metal
+# each run's output in build/signoff/NAME.log, beside the folder that the run empties first
+SIGNOFF_RUN = mkdir -p build/signoff && $(SIGNOFF) signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+  --out build/signoff/$(1) > build/signoff/$(1).log 2>&1; status=$$?; cat build/signoff/$(1).log; exit $$status
 signoff-closed: grade
-	$(SIGNOFF) signoff/$(CONFIG).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(CONFIG)
+	$(call SIGNOFF_RUN,$(CONFIG))
 signoff-eco: grade
-	$(SIGNOFF) signoff/$(CONFIG)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(CONFIG)_eco
+	$(call SIGNOFF_RUN,$(CONFIG)_eco)
 signoff-metal: grade
-	$(SIGNOFF) signoff/$(CONFIG)_metal.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(CONFIG)_metal
+	$(call SIGNOFF_RUN,$(CONFIG)_metal)
 
 # the project's own checks of what the sign-off command does not measure, on the delivered netlist
 own-checks: $(DELIVERED)/$(TOP).gds
@@ -364,6 +393,7 @@ own-checks: $(DELIVERED)/$(TOP).gds
 	$(MAKE) clock-report
 	$(MAKE) region-density
 	$(MAKE) abstract-report abstract-report-bad
+	$(MAKE) view-corners view-corners-bad
 	$(MAKE) sdc-view-check
 
 # spare groups of the delivered layout against the specification's targets, with the chain list that the

@@ -46,7 +46,13 @@ Each view is checked as follows.
   the same corner and mode. It fails on the fast corner's file timed at the
   slow corner (``make sdc-view-check-bad``).
 - The timing views are compared with sign-off's timing of the same ports in
-  the Liberty comparison below.
+  the Liberty comparison below, and with each other by ``make
+  view-corners``: every clock-to-output, combinational and clock-tree delay
+  table must be smaller at FF than at TT, and at TT than at SS, at the points
+  of the SS table's axes. A view written with several corners loaded would
+  carry the slow corner's clock-to-output in the fast view and hide hold
+  misses at the top level; the check fails on the SS view renamed as the FF
+  view (``make view-corners-bad``: all 712 tables).
 - The scan view is traced from the database by the script that writes it,
   and the chains it describes are shifted through in simulation by
   ``make own-checks``.
@@ -210,7 +216,12 @@ The timing views are written from the constraints without their
 ``set_driving_cell`` lines. With a driving cell on the clock port, the
 view would count that cell's delay into every arc and show the top level
 more hold margin than the block has. Each view was written with only its
-own corner loaded, so the fast view carries fast delays.
+own corner loaded, so the fast view carries fast delays: ``pred_valid``'s
+clock-to-output at the smallest slew and load is 518.5 ps in the 1.125 GHz
+grade's SS view, 377.5 ps at TT and 297.2 ps at FF (R13's delivered base).
+``make view-corners`` passed on both grades' bases and metal revisions from
+R13 and R14 (712 tables; the largest FF/TT ratio, 0.82 in the 1.125 GHz
+grade and 0.84 in the 1.25 GHz grade, is on the clock tree path).
 
 The views carry the derates on the input setup arcs but not the 27 ps setup
 uncertainty, and their clock-to-output arcs carry neither. For a few ports of
