@@ -227,25 +227,42 @@ The views carry the derates on the input setup arcs but not the 27 ps setup
 uncertainty, and their clock-to-output arcs carry neither. For a few ports of
 each interface, each grade's SS view was compared with the same ports timed
 on its delivered layout under the project's constraints (``make
-liberty-ports``, run R11, ``runs/excerpts/liberty_ports.txt`` and
-``runs/excerpts/liberty_ports_1250.txt``):
+liberty-ports``, run R15 on R13's bases and R14's metal revisions,
+``runs/excerpts/liberty_ports*.txt``):
 
 ==========================  ================  ================  ===============================
 figure                      1.125 GHz view    1.25 GHz view     either view against timing
                             against the       against the       without derates and
                             layout            layout            uncertainty
 ==========================  ================  ================  ===============================
-input setup, 11 ports       27 ps shorter     27 ps shorter     9 to 41 ps longer
-clock to output, 10 ports   14 to 36 ps       15 to 35 ps       within 2.5 ps
-                            shorter           shorter
+input setup, 11 ports       27 to 28 ps       27 ps shorter     9 to 41 ps longer (base),
+                            shorter (base),                     9 to 46 ps (metal)
+                            21 to 28 ps
+                            (metal)
+clock to output, 10 ports   15 to 52 ps       15 to 35 ps       within 3 ps, except
+                            shorter           shorter           ``ref_row_ready`` and
+                                                                ``pred_data[3]`` in the
+                                                                1.125 GHz grade: 21.3 and
+                                                                16.9 ps shorter (open)
 ==========================  ================  ================  ===============================
 
-The top level must therefore apply its own uncertainty to the block's
-inputs and its own derates to the block's outputs, as it does for its own
-cells. The ports with the least margin at SS are ``pred_ready`` (setup slack
-after the leakage ECO: 36.5 ps against the 400 ps budget in the 1.125 GHz
-grade, 26.4 ps against 360 ps in the 1.25 GHz grade) and ``pred_data``
-(68.4 ps and 47.6 ps).
+In R11 every clock-to-output arc was within 2.5 ps of the timing without
+derates. In R13's 1.125 GHz base and its metal revision the view gives
+``ref_row_ready`` and ``pred_data[3]`` 21.3 and 16.9 ps less than that timing.
+It is not an interpolation error: timed at the view's own load points with
+no clock slew (R15), the flat paths are 18 to 23 ps longer than the view's
+table entries. Both outputs leave through an ``HB1xp67`` delay cell that hold
+repair put in as the port buffer, behind a reset-gated ``NOR2``; the cause in
+the timing model has not been traced. Until it is, the top level should add 22 ps to
+the 1.125 GHz view's clock-to-output of those outputs; their setup slack at
+the block's budgets is 226.9 and 67.1 ps.
+
+The top level must apply its own uncertainty to the block's inputs and its
+own derates to the block's outputs, as it does for its own cells. The ports
+with the least margin at SS are ``pred_ready`` (setup slack on the delivered
+base: 66.8 ps against the 400 ps budget in the 1.125 GHz grade, 33.9 ps
+against 360 ps in the 1.25 GHz grade; 65.8 and 32.4 ps in the metal
+revisions) and ``pred_data`` (67.1 and 46.5 ps; 67.7 and 47.6 ps).
 
 Crossings and exceptions
 ------------------------

@@ -2,35 +2,35 @@ name,figure,value
 banchory_mc,bench_bipred16_cycles,240
 banchory_mc,bench_cycles,11042
 banchory_mc,bench_list1_latency_cycles,33
-banchory_mc,cell_area_um2,12169.2
+banchory_mc,cell_area_um2,12365.4
 banchory_mc,core_area_um2,36131
 banchory_mc,die_area_um2,36960.3
-banchory_mc,excepted_endpoints,31613
+banchory_mc,excepted_endpoints,32037
 banchory_mc,exceptions,11
-banchory_mc,hold_slack_ns,0.005506
+banchory_mc,hold_slack_ns,0.005792
 banchory_mc,max_delays_ns,37.6664
 banchory_mc,period_ns,0.8888
 banchory_mc,power_mw,66.2863
-banchory_mc,setup_slack_ns,0.028324
+banchory_mc,setup_slack_ns,0.024748
 banchory_mc,synth_cells,64455
-banchory_mc,timed_endpoints,78190
-banchory_mc,wire_length_um,443451
+banchory_mc,timed_endpoints,78826
+banchory_mc,wire_length_um,445787
 banchory_mc_1250,bench_bipred16_cycles,240
 banchory_mc_1250,bench_cycles,11106
 banchory_mc_1250,bench_list1_latency_cycles,33
-banchory_mc_1250,cell_area_um2,12335.4
+banchory_mc_1250,cell_area_um2,12559.4
 banchory_mc_1250,core_area_um2,36131
 banchory_mc_1250,die_area_um2,36960.3
-banchory_mc_1250,excepted_endpoints,31613
+banchory_mc_1250,excepted_endpoints,32037
 banchory_mc_1250,exceptions,11
-banchory_mc_1250,hold_slack_ns,0.007135
+banchory_mc_1250,hold_slack_ns,0.007062
 banchory_mc_1250,max_delays_ns,37.4
 banchory_mc_1250,period_ns,0.8
 banchory_mc_1250,power_mw,74.7494
-banchory_mc_1250,setup_slack_ns,0.016772
+banchory_mc_1250,setup_slack_ns,0.020346
 banchory_mc_1250,synth_cells,64500
-banchory_mc_1250,timed_endpoints,78190
-banchory_mc_1250,wire_length_um,448053
+banchory_mc_1250,timed_endpoints,78826
+banchory_mc_1250,wire_length_um,452705
 banchory_mc_1250_eco,bench_bipred16_cycles,240
 banchory_mc_1250_eco,bench_cycles,11106
 banchory_mc_1250_eco,bench_list1_latency_cycles,33
@@ -47,6 +47,22 @@ banchory_mc_1250_eco,setup_slack_ns,0.016831
 banchory_mc_1250_eco,synth_cells,64500
 banchory_mc_1250_eco,timed_endpoints,78190
 banchory_mc_1250_eco,wire_length_um,448053
+banchory_mc_1250_metal,bench_bipred16_cycles,240
+banchory_mc_1250_metal,bench_cycles,11106
+banchory_mc_1250_metal,bench_list1_latency_cycles,33
+banchory_mc_1250_metal,cell_area_um2,12559.4
+banchory_mc_1250_metal,core_area_um2,36131
+banchory_mc_1250_metal,die_area_um2,36960.3
+banchory_mc_1250_metal,excepted_endpoints,32059
+banchory_mc_1250_metal,exceptions,11
+banchory_mc_1250_metal,hold_slack_ns,0.007305
+banchory_mc_1250_metal,max_delays_ns,37.4
+banchory_mc_1250_metal,period_ns,0.8
+banchory_mc_1250_metal,power_mw,75.53
+banchory_mc_1250_metal,setup_slack_ns,0.016059
+banchory_mc_1250_metal,synth_cells,64545
+banchory_mc_1250_metal,timed_endpoints,78842
+banchory_mc_1250_metal,wire_length_um,453510
 banchory_mc_eco,bench_bipred16_cycles,240
 banchory_mc_eco,bench_cycles,11042
 banchory_mc_eco,bench_list1_latency_cycles,33
@@ -63,3 +79,19 @@ banchory_mc_eco,setup_slack_ns,0.013429
 banchory_mc_eco,synth_cells,64455
 banchory_mc_eco,timed_endpoints,78190
 banchory_mc_eco,wire_length_um,443451
+banchory_mc_metal,bench_bipred16_cycles,240
+banchory_mc_metal,bench_cycles,11042
+banchory_mc_metal,bench_list1_latency_cycles,33
+banchory_mc_metal,cell_area_um2,12365.4
+banchory_mc_metal,core_area_um2,36131
+banchory_mc_metal,die_area_um2,36960.3
+banchory_mc_metal,excepted_endpoints,32059
+banchory_mc_metal,exceptions,11
+banchory_mc_metal,hold_slack_ns,0.005861
+banchory_mc_metal,max_delays_ns,37.6664
+banchory_mc_metal,period_ns,0.8888
+banchory_mc_metal,power_mw,66.7132
+banchory_mc_metal,setup_slack_ns,0.015431
+banchory_mc_metal,synth_cells,64500
+banchory_mc_metal,timed_endpoints,78842
+banchory_mc_metal,wire_length_um,446584
