@@ -219,6 +219,17 @@ this table.
      - 0 router
      - unchanged (no cell added)
      - ``R14_metal_revision_1.rst``
+   * - R15
+     - both
+     - 6af7674, a754248
+     - no layout: whole sign-off of R14's second metal layouts (SIGNOFF OPEN, frozen M1 tool item only) and record runs of every configuration
+     - metal: sign-off +15.4 / +16.1 ps
+     - 0
+     - metal: sign-off +5.9 / +7.3 ps
+     - 0
+     - 0 deck beyond the stock markers
+     - unchanged
+     - ``R15_release_1_2_record.rst``
 
 Synthesis of the array at four and five lanes, which set ``LANES``, is
 recorded in ``lane_count.rst``.

@@ -34,19 +34,19 @@ banchory_mc_1250,wire_length_um,452705
 banchory_mc_1250_eco,bench_bipred16_cycles,240
 banchory_mc_1250_eco,bench_cycles,11106
 banchory_mc_1250_eco,bench_list1_latency_cycles,33
-banchory_mc_1250_eco,cell_area_um2,12335.4
+banchory_mc_1250_eco,cell_area_um2,12559.4
 banchory_mc_1250_eco,core_area_um2,36131
 banchory_mc_1250_eco,die_area_um2,36960.3
-banchory_mc_1250_eco,excepted_endpoints,31613
+banchory_mc_1250_eco,excepted_endpoints,32037
 banchory_mc_1250_eco,exceptions,11
-banchory_mc_1250_eco,hold_slack_ns,0.007417
+banchory_mc_1250_eco,hold_slack_ns,0.007305
 banchory_mc_1250_eco,max_delays_ns,37.4
 banchory_mc_1250_eco,period_ns,0.8
 banchory_mc_1250_eco,power_mw,74.5608
-banchory_mc_1250_eco,setup_slack_ns,0.016831
+banchory_mc_1250_eco,setup_slack_ns,0.016059
 banchory_mc_1250_eco,synth_cells,64500
-banchory_mc_1250_eco,timed_endpoints,78190
-banchory_mc_1250_eco,wire_length_um,448053
+banchory_mc_1250_eco,timed_endpoints,78826
+banchory_mc_1250_eco,wire_length_um,452705
 banchory_mc_1250_metal,bench_bipred16_cycles,240
 banchory_mc_1250_metal,bench_cycles,11106
 banchory_mc_1250_metal,bench_list1_latency_cycles,33
@@ -66,19 +66,19 @@ banchory_mc_1250_metal,wire_length_um,453510
 banchory_mc_eco,bench_bipred16_cycles,240
 banchory_mc_eco,bench_cycles,11042
 banchory_mc_eco,bench_list1_latency_cycles,33
-banchory_mc_eco,cell_area_um2,12169.2
+banchory_mc_eco,cell_area_um2,12365.4
 banchory_mc_eco,core_area_um2,36131
 banchory_mc_eco,die_area_um2,36960.3
-banchory_mc_eco,excepted_endpoints,31613
+banchory_mc_eco,excepted_endpoints,32037
 banchory_mc_eco,exceptions,11
-banchory_mc_eco,hold_slack_ns,0.005402
+banchory_mc_eco,hold_slack_ns,0.005861
 banchory_mc_eco,max_delays_ns,37.6664
 banchory_mc_eco,period_ns,0.8888
 banchory_mc_eco,power_mw,66.0958
-banchory_mc_eco,setup_slack_ns,0.013429
+banchory_mc_eco,setup_slack_ns,0.015432
 banchory_mc_eco,synth_cells,64455
-banchory_mc_eco,timed_endpoints,78190
-banchory_mc_eco,wire_length_um,443451
+banchory_mc_eco,timed_endpoints,78826
+banchory_mc_eco,wire_length_um,445787
 banchory_mc_metal,bench_bipred16_cycles,240
 banchory_mc_metal,bench_cycles,11042
 banchory_mc_metal,bench_list1_latency_cycles,33
