@@ -230,6 +230,17 @@ this table.
      - 0 deck beyond the stock markers
      - unchanged
      - ``R15_release_1_2_record.rst``
+   * - R16
+     - both
+     - b6903c0
+     - release 1.2 from a fresh clone: both grades rebuilt side by side, six whole sign-offs with the release bars, own checks
+     - sign-off +24.7 / +15.4 ps (1.125 GHz), +20.3 / +16.1 ps (1.25 GHz), closed / ECO
+     - 0
+     - sign-off +5.8 / +5.9 ps, +7.1 / +7.3 ps
+     - 0
+     - 0 router, 0 deck beyond the stock markers
+     - as R13
+     - ``R16_release_1_2.rst``
 
 Synthesis of the array at four and five lanes, which set ``LANES``, is
 recorded in ``lane_count.rst``.
