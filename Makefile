@@ -344,12 +344,12 @@ ci-flow: place
 ci:
 	bash scripts/ci.sh
 
-# both grades built side by side (the patched sources, which they share, first), then
-# the six whole sign-offs, two at a time for memory (each grade's closed design beside its leakage
-# recovery, then both metal revisions), then the own checks of both grades' bases and metal revisions, which
-# would run the machine out of memory beside them; a failing sign-off does not stop the others or the own
-# checks, and the last step lists each run's verdict line and fails unless every one is SIGNOFF PASS;
-# SIGNOFF_FLAGS=--release for a release
+# both grades built side by side (the patched sources, which they share, first), then the six whole
+# sign-offs: each grade's closed design beside its leakage recovery, then the metal revisions one at a
+# time (two metal runs side by side were killed for memory at their start in R16); then the own checks of
+# both grades' bases and metal revisions, which would run the machine out of memory beside a sign-off.
+# A failing sign-off does not stop the others or the own checks, and the last step lists each run's
+# verdict line and fails unless every one is SIGNOFF PASS. SIGNOFF_FLAGS=--release for a release.
 SIGNOFF_JOBS ?= 7
 SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIGS := $(TOP) $(TOP)_eco $(TOP)_metal $(TOP)_1250 $(TOP)_1250_eco $(TOP)_1250_metal
@@ -358,7 +358,8 @@ signoff:
 	$(MAKE) -j2 all
 	-$(MAKE) GRADE=1125 -j2 -k signoff-closed signoff-eco
 	-$(MAKE) GRADE=1250 -j2 -k signoff-closed signoff-eco
-	-$(MAKE) -j2 -k signoff-metal-1125 signoff-metal-1250
+	-$(MAKE) GRADE=1125 signoff-metal
+	-$(MAKE) GRADE=1250 signoff-metal
 	$(MAKE) GRADE=1125 own-checks
 	$(MAKE) GRADE=1125 DELIVERY=metal own-checks
 	$(MAKE) GRADE=1250 own-checks
@@ -368,8 +369,6 @@ signoff-verdicts:
 	@status=0; for config in $(SIGNOFF_CONFIGS); do \
 	  verdict=$$(tail -n 1 build/signoff/$$config.log 2>/dev/null); echo "$$config: $${verdict:-no verdict}"; \
 	  case "$$verdict" in "SIGNOFF PASS "*) ;; *) status=1 ;; esac; done; exit $$status
-signoff-metal-%:
-	$(MAKE) GRADE=$* signoff-metal
 # each run's output in build/signoff/NAME.log, beside the folder that the run empties first
 SIGNOFF_RUN = mkdir -p build/signoff && $(SIGNOFF) signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
   --out build/signoff/$(1) > build/signoff/$(1).log 2>&1; status=$$?; cat build/signoff/$(1).log; exit $$status

@@ -34,8 +34,20 @@ Base configurations (``excerpts/signoff_R16_*.txt``)::
 Every figure that sign-off recorded came out within the record of R15 in
 ``runs/signoff.csv`` (``record``: 18 of 18 items in each run).
 
-The two metal revisions' sign-offs started at 08:02 UTC and were running
-when this record was first committed, as were the own checks after them.
+The two metal revisions' sign-offs started side by side at 08:02 UTC. At
+08:02:39 the out-of-memory killer stopped the 1.125 GHz one's sign-off
+process (6.6 GB resident) after 5 checks, while both runs were building
+their benches. The 1.25 GHz run went on alone::
+
+  SIGNOFF FAIL banchory_mc_1250_metal (not signed off): 30 passed; failed:
+    frozen; not applicable: antenna, levels, faults
+
+Its only failure is the frozen check's M1 item, the 'tool:' row of
+``signoff/pending``, which the release bars count as a failure. The
+1.125 GHz metal sign-off was started again at 08:56 in the same clone, with
+the same flags and ``-j 4``, beside the own checks that ``make signoff`` ran
+next; nothing was rebuilt. Since then ``make signoff`` runs the metal
+sign-offs one at a time.
 
 =========================  ============  ============  ============  ============
 figure                     1.125 GHz     1.125 GHz     1.25 GHz      1.25 GHz
