@@ -20,7 +20,7 @@ and no build input changed between a754248 and b6903c0.
 Verdicts
 --------
 
-Base configurations (``excerpts/signoff_R16_*.txt``)::
+Base configurations (``excerpts/signoff_R16_*.txt``, the metal ones too)::
 
   SIGNOFF PASS banchory_mc: 30 passed; not applicable: frozen, antenna,
     levels, faults (51 minutes)
@@ -72,4 +72,58 @@ Sign-off's mutants caught 29 of 30 in every base configuration; the survivor
 is the known survivor 6 (the output FIFO's write-pointer bit in the enable
 of entry 10).
 
-The record is completed when the run ends.
+Own checks
+----------
+
+After the sign-offs, ``make signoff`` ran the own checks of each delivery in
+turn, on the databases of this run:
+
+==============================  =========  =========  =========  =========
+own check                       1.125 GHz  1.125 GHz  1.25 GHz   1.25 GHz
+                                base       metal      base       metal
+==============================  =========  =========  =========  =========
+four-state run (400 beats)      pass       pass       pass       pass    
+Vt shares                       pass       pass       pass       pass
+floorplan and scan targets      pass       pass       pass       pass
+spare check, and its three      pass       pass       pass       pass   
+bad inputs failing
+scan shift, every chain         pass       pass       pass       pass  
+clock report, SS and FF         pass       pass       pass       pass   
+abstract report, and the        pass       pass       pass       pass 
+bloated abstract failing
+view corners, and the SS view   pass       pass       pass       pass  
+as FF failing (713 failures)
+constraints views, both modes   pass       pass       pass       pass 
+at SS, TT and FF
+==============================  =========  =========  =========  =========
+
+The constraints views' largest difference from the project's constraints
+was at most 1.2 ps (the 1.125 GHz metal revision), against the check's 10 ps
+tolerance.
+
+The metal revisions' own checks also gave: the proof of the metal netlist
+against the patched RTL in two steps, both EQUIVALENT in each grade; the
+register mutants, 45 of 60 caught, the 15 survivors being those that
+``eco/metal_1_mutants.txt`` lists; and
+the mask listing, 8 masks changed (M2 to M5, V1 to V4) and 31 unchanged in
+each grade.
+
+Verdicts of the run
+-------------------
+
+``make signoff`` ended at 10:21:02 UTC, 4 hours 21 minutes after it started,
+with the verdict line of each sign-off (``make signoff-verdicts``)::
+
+  banchory_mc: SIGNOFF PASS banchory_mc: 30 passed
+  banchory_mc_eco: SIGNOFF PASS banchory_mc_eco: 31 passed
+  banchory_mc_metal: (the rerun still running: no verdict line yet)
+  banchory_mc_1250: SIGNOFF PASS banchory_mc_1250: 30 passed
+  banchory_mc_1250_eco: SIGNOFF PASS banchory_mc_1250_eco: 31 passed
+  banchory_mc_1250_metal: SIGNOFF FAIL banchory_mc_1250_metal (not signed
+    off): 30 passed; failed: frozen
+
+and so exited with a failure, as it must while a metal configuration reads
+FAIL. The 1.125 GHz metal revision's sign-off, run again alone, was still
+running when this record was committed; 21 checks had passed and
+``frozen`` had failed on its M1 item, as in the 1.25 GHz grade. The own
+checks' result lines are in ``excerpts/own_checks_R16.txt``.
