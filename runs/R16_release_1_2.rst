@@ -123,7 +123,13 @@ with the verdict line of each sign-off (``make signoff-verdicts``)::
     off): 30 passed; failed: frozen
 
 and so exited with a failure, as it must while a metal configuration reads
-FAIL. The 1.125 GHz metal revision's sign-off, run again alone, was still
-running when this record was committed; 21 checks had passed and
-``frozen`` had failed on its M1 item, as in the 1.25 GHz grade. The own
+FAIL. The 1.125 GHz metal revision's sign-off, run again alone from 08:56
+beside the own checks at ``-j 4``, had not ended at 10:34 UTC and was
+stopped then for lack of time: 23 checks had passed (lock, rebuilt, size,
+structure, placement, design, lvs, crossings, equiv, electrical, parasitics,
+slack, corners, grid, power, macros, coverage, routing, bench, rtl, ir and
+gatesim; antenna not applicable) and ``frozen`` had failed on its M1 item
+alone, as in the 1.25 GHz grade. Mutants, drc, clocks, sdc, constrained,
+exceptions, goals and record did not finish in R16; they passed on the same
+layout in R15's whole run. The own
 checks' result lines are in ``excerpts/own_checks_R16.txt``.
