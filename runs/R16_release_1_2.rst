@@ -125,7 +125,7 @@ with the verdict line of each sign-off (``make signoff-verdicts``)::
 and so exited with a failure, as it must while a metal configuration reads
 FAIL. The 1.125 GHz metal revision's sign-off, run again alone from 08:56
 beside the own checks at ``-j 4``, had not ended at 10:34 UTC and was
-stopped then for lack of time: 23 checks had passed (lock, rebuilt, size,
+stopped then for lack of time: 22 checks had passed (lock, rebuilt, size,
 structure, placement, design, lvs, crossings, equiv, electrical, parasitics,
 slack, corners, grid, power, macros, coverage, routing, bench, rtl, ir and
 gatesim; antenna not applicable) and ``frozen`` had failed on its M1 item
