@@ -346,92 +346,64 @@ M5. The six macros are kept out of it and clocked by design, because a macro
 read or write path takes the whole difference between the macro's clock and
 the registers' clock.
 
-A macro group's clock arrival, as an offset ``d`` from the registers' mean
-arrival at SS, moves four margins: write setup at SS grows by ``d``, read
-setup at SS falls by ``d``, and at FF, where arrivals are 0.59 of those at SS,
-write hold falls and read hold grows by 0.59 ``d``. The macro inputs need
-50 ps of hold at every corner. The offsets were derived from the routed paths
-of run R07, whose macros hung on the nearest leaf buffer, as the point that
-maximizes the least of write setup, write hold and read hold. Read setup
-(420 ps or more) never binds. Read hold at SS was left out of the
-derivation. Because the macros' typical-only view gives the same
-clock-to-output at SS as at FF, an early macro clock costs read hold at SS
-in full, and in run R08 it is the least macro margin (32 ps on the window
-macros).
+A macro group's clock arrival is set as an offset ``d`` from the mean
+arrival of the ``mc_clk`` registers at SS, late, rising and without the
+derates, as the extracted layout gives it. A group that moves later by ``d``
+gains ``d`` of write setup and read hold at SS, loses ``d`` of read setup and
+write hold at SS, and at FF, where arrivals are 0.59 of those at SS, loses
+0.59 ``d`` of write hold and gains 0.59 ``d`` of read hold. Because the
+macros' typical-only view gives the same clock-to-output at SS as at FF, read
+hold at SS binds as well as write hold at FF. The macro inputs need 50 ps of
+hold at every corner. Read setup (over 400 ps) and write hold at SS (over
+140 ps) never bind.
 
-=========================  ==============  ===============  ===============  ===============
-group, R07 figure (ps)     arrival at SS   write setup SS   write hold FF    read hold FF
-=========================  ==============  ===============  ===============  ===============
-window macros (four)       238 to 349      197              14               119
-list-0 stores (two)        209 to 240      158              52               126
-=========================  ==============  ===============  ===============  ===============
+Each target puts a group where its two binding margins are equal, taken
+from the four margins of release 1.2's delivered layouts (run R13, worst-path
+record) and the offsets that the own clock report measured on them:
 
-With the register mean at 314 ps, the window group's optimum is 222 ps,
-where write hold and read hold both have 84 ps and write setup 176 ps. Its
-target is set at -95 ps from the mean. The stores' optimum is 155 ps, with
-about 91 ps on all three margins, but the tree reaches the stores' corner no
-earlier than about 140 ps before the mean (two buffers after its second
-level). Their target is -135 ps, where the least margin is write hold at
-about 78 ps, and hold repair can add to it.
-
-The 1.25 GHz grade's targets were derived again from its own first routed
-layout (run R10, targets -72 ps for the windows and -91 ps for the stores,
-the plan's first estimates), now with all four margins: read and write setup
-at SS, and read and write hold at SS and FF. A group that moves later by
-``d`` at SS gains ``d`` of write setup and read hold at SS, loses ``d`` of
-read setup and write hold at SS, and at FF loses 0.59 ``d`` of write hold and
-gains 0.59 ``d`` of read hold. The least margin of each group in R10, routed
-and derated as the worst-path record times it:
-
-=========================  ==========  ==========  ==========  ==========  ==========  ==========
-group, R10 figure (ps)     offset SS   read setup  read hold   write       write hold  read hold
-                                       SS          SS          setup SS    FF          FF
-=========================  ==========  ==========  ==========  ==========  ==========  ==========
-window macros (four)       -96         553         60.5        155         39.7        115
-list-0 stores (two)        -129        347         75.1        119         42.3        120
-=========================  ==========  ==========  ==========  ==========  ==========  ==========
-
-Synthesis and repair at 800 ps gave the store write paths 119 ps, so write
-setup, which the plan expected to bind at about 5 ps, does not; read setup
-and write hold at SS have hundreds of picoseconds. What binds is read hold at
-SS against write hold at FF. They balance at ``d`` = -13 ps for the windows
-(about 47 ps each) and -21 ps for the stores (about 54 ps each), so both
-groups move earlier: routed offsets of about -109 ps and -150 ps. The tree
-script's measure (placement parasitics, no derates) read both groups about
-25 ps later than the routed, derated offsets in R10, so the 1.25 GHz targets
-are -84 ps (windows) and -125 ps (stores) in that measure. The 1.125 GHz
-grade keeps release 1.0's targets (-95 ps and -135 ps), which were not
-derived again. Both grades' targets stand in the flow's per-grade settings
-(``flow/grades.tcl``). With the 1.125 GHz grade's new netlist (synthesized
-with the reset bounds of release 1.1) its store group came out at -184 ps
-routed, and store read hold at SS fell to 26.9 ps, below release 1.0's 32 ps
-(run R11); deriving that grade's targets by the method above would move
-the stores later.
-
-In the 1.25 GHz layout of run R11 the windows came out at -99 to -101 ps and
-the stores at -157 to -159 ps (routed, derated). The delivered database's
-least margins are 47.0 ps of window write hold at FF and 48.4 ps of store
-read hold at SS, against 39.7 ps in R10 and 32 ps in release 1.0. The
-per-macro figures of both grades at SS and FF are in the run records.
-
-The tree script may miss a target by up to 25 ps. The tree's nets reach a
-macro group at arrivals 10 to 50 ps apart (the candidates that the script
-lists), so it cannot hit a target exactly; it keeps the closest of the ten
-nets nearest in estimate and stops above 25 ps, half the widest spacing. A
-miss of 25 ps moves a hold margin at SS by 25 ps and at FF by 15 ps, which
-leaves the derived margins positive in both grades. The routed, derated
-offset then lands a further 20 to 35 ps earlier than the script's measure
-(R08: windows -95 ps target, -108 ps in the own clock report without
-derates, -130 ps in the worst-path record; R11: -79 ps achieved, -99 ps
-routed), which is why the 1.25 GHz targets were set in the script's measure
-from R10's routed figures.
+=================  ==============  =================================  =========  ==========  ===========
+group, grade       R13 offset      binding margins, R13 (ps)          move       target      expected
+                   (ps)                                               (ps)       (ps)        least (ps)
+=================  ==============  =================================  =========  ==========  ===========
+windows, 1.125     -100            read hold SS 44.6, write hold FF   +3         -97         48
+                                   49.7
+stores, 1.125      -111            write setup SS 57.5, write hold    -1         -112        56
+                                   FF 55.2
+windows, 1.25      -96             read hold SS 53.6, write hold FF   -7         -103        47
+                                   42.7
+stores, 1.25       -177            write setup SS 19.3, write hold    +39        -138        58
+                                   FF 81.0
+=================  ==============  =================================  =========  ==========  ===========
 
 Each group has a trunk buffer at the centre of its clock pins, which drives
 a buffer beside each macro's clock pin, so that the wires into the 25 fF
-pins stay under 2 um. The clock tree script finds the macros by query,
-measures the arrival at every net of the built tree, connects the trunk to
-the nets nearest the target in turn and keeps the one whose macro arrivals
-come closest. It stops if a group misses its target by more than 25 ps.
+pins stay under 2 um. The trunk is tapped from a net of the built tree,
+through a chain of up to three delay-stage buffers where the tree has no net
+early enough.
+
+The tap is chosen by arrival on a trial global route, because the placement
+estimate takes long trunks short: in R13 it put the 1.25 GHz stores 6 ps
+from their target on a 230 um trunk from the tree's root, and the extracted
+layout had them 52 ps early. The tree script first taps each group by the
+placement estimate, routes the whole block globally, and estimates the
+wires from that route. The global-route estimate read the clock nets' wire
+capacitance 18 to 21% and their resistance 10 to 11% above extraction on the
+trees of run R17, so the trial takes the platform's layer values with the
+factors 0.84 and 0.90, and the platform's values return after it. For each
+group the script then ranks every tree net with every delay-stage chain by
+its estimated arrival, routes the ten best in turn by incremental global
+route, measures the group's macros against the register mean measured
+again on the same route, and keeps the best. The trunk buffer's size is
+then chosen the same way among six LVT buffers. Both groups load the same
+tree, so this is repeated up to three times until both are within the
+tolerance.
+
+The tolerance is 10 ps less the largest gap between the trial route's
+offsets and the extracted layout's offsets seen on the same tree. Run R17
+saw 6.9 ps, so the tolerance is 3 ps, and the script stops if a group misses
+its target by more than that. The own clock report (``make clock-report``)
+measures every macro's offset in the delivered layout at SS and fails where
+one is more than 10 ps from its group's target.
 
 Flow settings by grade
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -441,9 +413,10 @@ The flow's per-grade settings (``flow/grades.tcl``) hold only what differs:
 ============================  ===================  ===================  ==========================================
 setting                       1.125 GHz grade      1.25 GHz grade       reason
 ============================  ===================  ===================  ==========================================
-window macro clock target     -95 ps               -84 ps               derived from each grade's routed macro
-                                                                        paths (Clock tree)
-store macro clock target      -135 ps              -125 ps              the same
+window macro clock target     -97 ps               -103 ps              each grade's binding macro margins
+                                                                        (Clock tree)
+store macro clock target      -112 ps              -138 ps              the same
+macro tap tolerance           3 ps                 3 ps                 10 ps less the trial route's gap
 ============================  ===================  ===================  ==========================================
 
 Everything else is the same in both grades, because the same settings met

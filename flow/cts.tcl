@@ -22,23 +22,14 @@ foreach inst [$block getInsts] {
 }
 
 # macro clocks: one driver for each macro group, tapped where the tree reaches the
-# group's target arrival, which the specification derives from the macro read and
-# write paths as an offset from the registers' mean arrival at the slow corner
+# group's target arrival, an offset from the registers' mean arrival at the slow
+# corner that the specification derives from the macro read and write paths
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-estimate_parasitics -placement
-set register_mean [mean_clock_arrival mc_clk ss]
 set macro_groups [dict create \
   window [dict create pattern u_window.* offset [dict get $grade_flow window_clock_offset]] \
   store [dict create pattern u_gradient_bio.* offset [dict get $grade_flow store_clock_offset]]]
-
-proc clock_arrival {pin_name corner} {
-  with_output_to_variable text { report_arrival -scene $corner -digits 3 [get_pins $pin_name] }
-  if {![regexp {\(mc_clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
-    error "no rising mc_clk arrival at $pin_name"
-  }
-  return $late
-}
+set tap_tolerance [dict get $grade_flow macro_tap_tolerance]
 
 # every net that a buffer of the tree drives, with its driver
 proc tree_nets {root} {
@@ -60,15 +51,14 @@ proc tree_nets {root} {
 
 set driver_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set dbu [$block getDbUnitsPerMicron]
+set tap_root ""
 dict for {group spec} $macro_groups {
-  set target [expr {$register_mean + [dict get $spec offset]}]
   set members {}
-  set root ""
   foreach entry $macro_clocks {
     lassign $entry macro net
     if {[string match [dict get $spec pattern] [$macro getName]]} {
       lappend members $macro
-      set root $net
+      set tap_root $net
     }
   }
   if {![llength $members]} {
@@ -104,38 +94,215 @@ dict for {group spec} $macro_groups {
   $driver setLocation $centre_x $centre_y
   $driver setPlacementStatus PLACED
   [$driver findITerm Y] connect $group_net
+  dict set macro_groups $group members $members
+  dict set macro_groups $group driver $driver
+  dict set macro_groups $group stages {}
+}
 
-  # candidate taps nearest the target first, each tried and measured
-  set candidates {}
-  foreach entry [tree_nets $root] {
-    lassign $entry buffer output
-    set at [clock_arrival [$buffer getName]/Y ss]
-    lassign [$buffer getLocation] x y
-    set distance [expr {(abs($x - $centre_x) + abs($y - $centre_y)) / double($dbu)}]
-    # the two buffers and their wires cost about 90 ps, and each micron to the trunk driver 0.25 ps
-    lappend candidates [list [expr {abs($at + 90.0 + 0.25 * $distance - $target)}] $output $at $distance]
-  }
-  set best ""
-  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 9] {
-    lassign $candidate estimate net at distance
-    [$driver findITerm A] connect $net
-    estimate_parasitics -placement
-    set arrivals [lmap macro $members { clock_arrival [$macro getName]/clk ss }]
-    set error [expr {max(abs([tcl::mathfunc::max {*}$arrivals] - $target), abs([tcl::mathfunc::min {*}$arrivals] - $target))}]
-    puts [format "macro group %s: tap %s (%.1f ps, %.0f um away) gives %.1f ps off" $group [$net getName] $at $distance $error]
-    if {$best eq "" || $error < [lindex $best 0]} {
-      set best [list $error $net $arrivals]
-    }
-    [$driver findITerm A] disconnect
-  }
-  lassign $best error net arrivals
-  [$driver findITerm A] connect $net
-  puts [format "macro group %s: target %.1f ps at ss (register mean %.1f), tap %s, arrivals %s" \
-    $group $target $register_mean [$net getName] [lmap value $arrivals { format %.1f $value }]]
-  if {$error > 25.0} {
-    error "macro group $group misses its clock target by [format %.1f $error] ps"
+# Arrivals are measured as the extracted layout is: late, rising, without the
+# derates, on the wires of a global route, so that long trunks are not taken short.
+set macro_names [lmap entry $macro_clocks { [lindex $entry 0] getName }]
+set register_pins {}
+foreach pin [all_registers -clock_pins -rise_clock [get_clocks mc_clk]] {
+  if {[get_full_name [get_cells -of_objects $pin]] ni $macro_names} {
+    lappend register_pins $pin
   }
 }
+
+proc rising_arrival {pin_name} {
+  set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+  if {![string is double -strict $arrival] || $arrival <= 0} {
+    error "no mc_clk arrival at $pin_name"
+  }
+  return $arrival
+}
+
+proc register_mean {} {
+  global register_pins
+  set sum 0.0
+  foreach pin $register_pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  expr {$sum / [llength $register_pins]}
+}
+
+# offsets of a group's macros from the register mean, and the largest miss of its target
+proc group_offsets {group} {
+  global macro_groups
+  set mean [register_mean]
+  set target [dict get $macro_groups $group offset]
+  set offsets [lmap macro [dict get $macro_groups $group members] { expr {[rising_arrival [$macro getName]/clk] - $mean} }]
+  set miss [tcl::mathfunc::max {*}[lmap offset $offsets { expr {abs($offset - $target)} }]]
+  list $mean $offsets $miss
+}
+
+# connects a group's driver to a tree net, through a chain of delay-stage buffers
+# placed beside the driver; the previous chain is removed
+proc set_tap {group net stage_masters} {
+  global macro_groups block
+  set driver [dict get $macro_groups $group driver]
+  set input [$driver findITerm A]
+  $input disconnect
+  foreach stage [dict get $macro_groups $group stages] {
+    set stage_net [[$stage findITerm Y] getNet]
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $stage_net
+  }
+  lassign [$driver getLocation] x y
+  set stages {}
+  set feed $net
+  set index 0
+  foreach name $stage_masters {
+    set master [[ord::get_db] findMaster $name]
+    set stage [odb::dbInst_create $block $master clkbuf_macro_${group}_stage$index]
+    set x [expr {$x - [$master getWidth]}]
+    $stage setLocation $x $y
+    $stage setPlacementStatus PLACED
+    [$stage findITerm A] connect $feed
+    set feed [odb::dbNet_create $block clknet_macro_${group}_stage$index]
+    $feed setSigType CLOCK
+    [$stage findITerm Y] connect $feed
+    lappend stages $stage
+    incr index
+  }
+  $input connect $feed
+  dict set macro_groups $group stages $stages
+  dict set macro_groups $group tap [list $net $stage_masters]
+}
+
+# first taps by the placement estimate: the tree net whose arrival, with about 90 ps
+# for the two buffers and 0.25 ps a micron of trunk, comes nearest the target
+estimate_parasitics -placement
+unset_timing_derate
+set placement_mean [register_mean]
+dict for {group spec} $macro_groups {
+  set target [expr {$placement_mean + [dict get $spec offset]}]
+  lassign [[dict get $spec driver] getLocation] centre_x centre_y
+  set best ""
+  foreach entry [tree_nets $tap_root] {
+    lassign $entry buffer output
+    lassign [$buffer getLocation] x y
+    set distance [expr {(abs($x - $centre_x) + abs($y - $centre_y)) / double($dbu)}]
+    set estimate [expr {abs([rising_arrival [$buffer getName]/Y] + 90.0 + 0.25 * $distance - $target)}]
+    if {$best eq "" || $estimate < [lindex $best 0]} {
+      set best [list $estimate $output]
+    }
+  }
+  set_tap $group [lindex $best 1] {}
+}
+
+# trial global route; each group's tap is then chosen among the tree nets and
+# delay stages whose estimate on the trial wires comes nearest, by routing each
+# candidate and measuring again
+global_route -allow_congestion
+
+# On the trees of run R17 the global-route estimate read the clock nets' wire
+# capacitance 18 to 21% and their resistance 10 to 11% above extraction, and the
+# macro offsets up to 21 ps off, so the trial takes the platform's layer values
+# with those factors, and the platform's values return after it.
+set trial_factors {resistance 0.90 capacitance 0.84}
+set channel [open $platform/setRC.tcl]
+set scaled 0
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^\s*set_layer_rc -layer (M[2-7]) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+    set_layer_rc -layer $layer -resistance [expr {$resistance * [dict get $trial_factors resistance]}] \
+      -capacitance [expr {$capacitance * [dict get $trial_factors capacitance]}]
+    incr scaled
+  }
+}
+close $channel
+if {$scaled != 6} {
+  error "trial route: $scaled of the six signal layers' values found in the platform's setRC.tcl"
+}
+estimate_parasitics -global_routing
+set stage_options {{} BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx12_ASAP7_75t_L
+  {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L} {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L} {BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_L}
+  {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L} {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L}}
+set stage_estimate {BUFx2_ASAP7_75t_L 22.0 BUFx3_ASAP7_75t_L 20.0 BUFx4_ASAP7_75t_L 19.0 BUFx12_ASAP7_75t_L 17.0}
+set trunk_masters {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+
+foreach round {1 2 3} {
+  dict for {group spec} $macro_groups {
+    lassign [group_offsets $group] mean offsets miss
+    if {$round > 1 && $miss <= $tap_tolerance} continue
+    set driver [dict get $spec driver]
+    set members [dict get $spec members]
+    set macro_mean [expr {$mean + [tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+    set input_arrival [rising_arrival [$driver getName]/A]
+    set needed [expr {$mean + [dict get $spec offset] - ($macro_mean - $input_arrival)}]
+    lassign [$driver getLocation] centre_x centre_y
+    set candidates {}
+    foreach entry [tree_nets $tap_root] {
+      lassign $entry buffer output
+      lassign [$buffer getLocation] x y
+      set distance [expr {(abs($x - $centre_x) + abs($y - $centre_y)) / double($dbu)}]
+      set at [expr {[rising_arrival [$buffer getName]/Y] + 0.25 * $distance}]
+      foreach option $stage_options {
+        set delay 0.0
+        foreach name $option {
+          set delay [expr {$delay + [dict get $stage_estimate $name]}]
+        }
+        lappend candidates [list [expr {abs($at + $delay - $needed)}] $output $option $distance]
+      }
+    }
+    set best [list $miss {*}[dict get $spec tap]]
+    puts [format "macro group %s, round %d: %.1f ps off on the trial route at tap %s %s" \
+      $group $round $miss [[lindex $best 1] getName] [lindex $best 2]]
+    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 9] {
+      lassign $candidate estimate net option distance
+      global_route -start_incremental
+      set_tap $group $net $option
+      global_route -end_incremental
+      estimate_parasitics -global_routing
+      lassign [group_offsets $group] mean offsets miss
+      puts [format "macro group %s: tap %s (%.0f um away) with stages {%s} gives %.1f ps off" \
+        $group [$net getName] $distance [join $option] $miss]
+      if {$miss < [lindex $best 0]} {
+        set best [list $miss $net $option]
+      }
+    }
+    lassign $best miss net option
+    global_route -start_incremental
+    set_tap $group $net $option
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+
+    # the trunk driver's size trims the few picoseconds that the taps leave
+    set best [list [lindex [group_offsets $group] 2] [[$driver getMaster] getName]]
+    foreach name $trunk_masters {
+      if {$name eq [[$driver getMaster] getName]} continue
+      global_route -start_incremental
+      $driver swapMaster [[ord::get_db] findMaster $name]
+      global_route -end_incremental
+      estimate_parasitics -global_routing
+      set miss [lindex [group_offsets $group] 2]
+      puts [format "macro group %s: trunk driver %s gives %.1f ps off" $group $name $miss]
+      if {$miss < [lindex $best 0]} {
+        set best [list $miss $name]
+      }
+    }
+    if {[[$driver getMaster] getName] ne [lindex $best 1]} {
+      global_route -start_incremental
+      $driver swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+      global_route -end_incremental
+      estimate_parasitics -global_routing
+    }
+  }
+}
+
+# final figures on the trial route, both groups connected
+dict for {group spec} $macro_groups {
+  lassign [group_offsets $group] mean offsets miss
+  lassign [dict get $spec tap] net option
+  puts [format "macro group %s: target %.1f ps, trial route register mean %.1f ps, tap %s, stages {%s}, trunk %s, offsets %s, %.1f ps off" \
+    $group [dict get $spec offset] $mean [$net getName] [join $option] [[[dict get $spec driver] getMaster] getName] \
+    [lmap value $offsets { format %.1f $value }] $miss]
+  if {$miss > $tap_tolerance} {
+    error "macro group $group misses its clock target by [format %.1f $miss] ps on the trial route (tolerance $tap_tolerance ps)"
+  }
+}
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
 
 # port budgets follow the built tree
 estimate_parasitics -placement

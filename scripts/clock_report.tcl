@@ -9,6 +9,18 @@ proc report {text} {
   lappend lines $text
 }
 
+# MACRO_TARGETS (group offset ...) replaces the flow's targets, for the bad-input case
+proc env_override_target {group} {
+  if {![info exists ::env(MACRO_TARGETS)]} {
+    return ""
+  }
+  set targets $::env(MACRO_TARGETS)
+  if {[dict exists $targets $group]} {
+    return [dict get $targets $group]
+  }
+  return ""
+}
+
 proc fail {text} {
   global failures
   report "FAIL  $text"
@@ -16,7 +28,7 @@ proc fail {text} {
 }
 
 # inputs
-foreach name {PLACED_DEF PLACED_SPEF CORNER SDC_FILE REPORT_FILE FLOW_HOME} {
+foreach name {PLACED_DEF PLACED_SPEF CORNER SDC_FILE REPORT_FILE FLOW_HOME FLOW_DIR} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "FAIL  $name is not set"
     exit 1
@@ -205,6 +217,51 @@ foreach clock_name [lsort [lmap clock [all_clocks] { get_name $clock }]] {
   figures "$clock_name all" $pins
   figures "$clock_name registers" $register_sinks
   figures "$clock_name macros" $macro_sinks
+}
+
+# Each macro group's arrival as an offset from the mc_clk registers' mean, against
+# the grade's target in the flow settings. The bar is the specification's 10 ps.
+set grade [expr {[info exists ::env(MC_GRADE)] ? $::env(MC_GRADE) : 1125}]
+if {[catch {
+  namespace eval flow_settings { source [file join $::env(FLOW_DIR) grades.tcl] }
+  set settings $flow_settings::grade_flow
+} message]} {
+  fail "flow settings of grade $grade not read: $message"
+} elseif {$corner eq "ss"} {
+  set registers {}
+  foreach pin [dict get $sinks_of mc_clk] {
+    if {[dict get $instance_of $pin] ni $macro_names} {
+      lappend registers [dict get $arrival $pin]
+    }
+  }
+  set register_mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+  report [format "macro group offsets at ss from the register mean %.1f ps, bar 10 ps" $register_mean]
+  report [format "%-8s %-36s %8s %8s %8s %8s" group macro arrival offset target error]
+  foreach {group pattern} {window u_window.* store u_gradient_bio.*} {
+    if {[env_override_target $group] ne ""} {
+      set target [env_override_target $group]
+    } else {
+      set target [dict get $settings ${group}_clock_offset]
+    }
+    set members [lsort [lsearch -all -inline -glob $macro_names $pattern]]
+    if {![llength $members]} {
+      fail "macro group $group has no macro"
+      continue
+    }
+    foreach macro $members {
+      set pin $macro/clk
+      if {![dict exists $arrival $pin]} {
+        fail "macro $macro has no clock arrival"
+        continue
+      }
+      set offset [expr {[dict get $arrival $pin] - $register_mean}]
+      set error [expr {$offset - $target}]
+      report [format "%-8s %-36s %8.1f %8.1f %8.1f %+8.1f" $group $macro [dict get $arrival $pin] $offset $target $error]
+      if {abs($error) > 10.0} {
+        fail [format "macro %s arrives %.1f ps from its group's target" $macro $error]
+      }
+    }
+  }
 }
 
 # core utilization
