@@ -41,7 +41,7 @@ OWN := $(B)/$(if $(filter eco,$(DELIVERY)),own,own_$(DELIVERY))
 export VIEW_SOURCE := $(DELIVERY)
 export VIEW_FOLDER
 
-.PHONY: all grade own-checks clock-report clock-report-bad region-density sources generated synth floorplan pdn place legalize cts route finish eco_timing eco_leakage eco views abstract-report abstract-report-bad sdc-view-check sdc-view-check-bad view-corners view-corners-bad worst-paths worst-paths-bad liberty-ports leakage-breakdown leakage-workload reports image ci ci-flow signoff signoff-verdicts signoff-closed signoff-eco signoff-metal metal-grade metal metal-sources metal-netlist metal-masks metal-bad metal-mutants spare-check spare-check-bad spare-check-bad-group spare-check-bad-move spare-check-bad-tie clean FORCE
+.PHONY: all grade own-checks clock-report clock-report-bad clock-report-bad-target region-density sources generated synth floorplan pdn place legalize cts route finish eco_timing eco_leakage eco views abstract-report abstract-report-bad sdc-view-check sdc-view-check-bad view-corners view-corners-bad worst-paths worst-paths-bad liberty-ports leakage-breakdown leakage-workload reports image ci ci-flow signoff signoff-verdicts signoff-closed signoff-eco signoff-metal metal-grade metal metal-sources metal-netlist metal-masks metal-bad metal-mutants spare-check spare-check-bad spare-check-bad-group spare-check-bad-move spare-check-bad-tie clean FORCE
 .DELETE_ON_ERROR:
 
 all: $(addprefix grade-,$(GRADES))
@@ -369,9 +369,12 @@ signoff-verdicts:
 	@status=0; for config in $(SIGNOFF_CONFIGS); do \
 	  verdict=$$(tail -n 1 build/signoff/$$config.log 2>/dev/null); echo "$$config: $${verdict:-no verdict}"; \
 	  case "$$verdict" in "SIGNOFF PASS "*) ;; *) status=1 ;; esac; done; exit $$status
-# each run's output in build/signoff/NAME.log, beside the folder that the run empties first
-SIGNOFF_RUN = mkdir -p build/signoff && $(SIGNOFF) signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
-  --out build/signoff/$(1) > build/signoff/$(1).log 2>&1; status=$$?; cat build/signoff/$(1).log; exit $$status
+# each run's output in build/signoff/NAME.log, beside the folder that the run empties first, and its
+# wall time and peak memory, which the release schedule is computed from, in build/signoff/NAME.usage
+SIGNOFF_RUN = mkdir -p build/signoff && { $(SIGNOFF) signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+  --out build/signoff/$(1) > build/signoff/$(1).log 2>&1 & run=$$!; \
+  $(PYTHON) scripts/peak_memory.py $$run build/signoff/$(1).usage "$(1) -j $(SIGNOFF_JOBS)" & wait $$run; status=$$?; wait; }; \
+  cat build/signoff/$(1).log build/signoff/$(1).usage; exit $$status
 signoff-closed: grade
 	$(call SIGNOFF_RUN,$(CONFIG))
 signoff-eco: grade
@@ -389,7 +392,7 @@ own-checks: $(DELIVERED)/$(TOP).gds
 	$(MAKE) spare-check spare-check-bad
 	$(if $(filter metal,$(DELIVERY)),$(MAKE) metal-equivalence metal-mutants metal-masks)
 	$(MAKE) scan-shift PLACED_NETLIST=$(DELIVERED)/$(TOP).v SCAN_CHAINS=$(OWN)/scan_chains.txt
-	$(MAKE) clock-report
+	$(MAKE) clock-report clock-report-bad
 	$(MAKE) region-density
 	$(MAKE) abstract-report abstract-report-bad
 	$(MAKE) view-corners view-corners-bad
@@ -479,6 +482,17 @@ clock-report-bad: $(UNCLOCKED)/$(TOP).def
 	if CORNER=ss PLACED_DEF=$< REPORT_FILE=$(UNCLOCKED)/clock_report_ss.txt $(CLOCK_REPORT) > $(UNCLOCKED)/clock_report.log 2>&1; then \
 	  echo "clock report passed a layout with an unclocked macro"; exit 1; fi
 	grep -E '^FAIL .*no clock' $(UNCLOCKED)/clock_report.log
+	$(MAKE) clock-report-bad-target
+
+# and on the delivered layout judged against macro targets 15 ps later than the flow's
+MOVED_TARGETS = $(shell awk -v grade=$(GRADE) '$$1 == grade && $$2 == "{" { inside = 1; next } inside && $$1 == "}" { inside = 0 } \
+  inside && $$1 ~ /_clock_offset$$/ { printf "%s %.1f ", substr($$1, 1, index($$1, "_") - 1), $$2 + 15 }' flow/grades.tcl)
+clock-report-bad-target:
+	mkdir -p $(UNCLOCKED)
+	if CORNER=ss PLACED_DEF=$(DELIVERED)/$(TOP).def MACRO_TARGETS="$(MOVED_TARGETS)" REPORT_FILE=$(UNCLOCKED)/clock_report_target.txt \
+	  $(CLOCK_REPORT) > $(UNCLOCKED)/clock_report_target.log 2>&1; then \
+	  echo "clock report passed macro groups 15 ps off their targets"; exit 1; fi
+	grep -E "^FAIL .*from its group's target" $(UNCLOCKED)/clock_report_target.log | head -3
 
 clean:
 	rm -rf $(B)/synth $(B)/floorplan $(B)/pdn $(B)/place $(B)/legalize $(B)/cts $(B)/route \

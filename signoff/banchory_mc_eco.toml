@@ -20,8 +20,9 @@ min = 0.0
 figure = "hold_slack_ns"
 min = 0.0
 
-# leakage at TT on the workload's activity must fall below the closed design's,
-# 0.8714 mW by sign-off's power check of the closed database (run R13)
+# leakage at TT on the workload's activity must not exceed the lower of the closed
+# design's figure by sign-off's power check and release 1.2's delivered figure
+# (0.8535 mW, run R16), so that a new layout cannot raise the delivered leakage
 [[goal]]
 figure = "leakage_power_mw"
-max = 0.871
+max = 0.8535
