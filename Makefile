@@ -41,7 +41,7 @@ OWN := $(B)/$(if $(filter eco,$(DELIVERY)),own,own_$(DELIVERY))
 export VIEW_SOURCE := $(DELIVERY)
 export VIEW_FOLDER
 
-.PHONY: all grade own-checks clock-report clock-report-bad clock-report-bad-target region-density sources generated synth floorplan pdn place legalize cts route finish eco_timing eco_leakage eco views abstract-report abstract-report-bad sdc-view-check sdc-view-check-bad view-corners view-corners-bad worst-paths worst-paths-bad liberty-ports leakage-breakdown leakage-workload reports image ci ci-flow signoff signoff-verdicts signoff-closed signoff-eco signoff-metal metal-grade metal metal-sources metal-netlist metal-masks metal-bad metal-mutants spare-check spare-check-bad spare-check-bad-group spare-check-bad-move spare-check-bad-tie clean FORCE
+.PHONY: all grade own-checks clock-report clock-report-bad clock-report-bad-target region-density sources generated synth floorplan pdn place legalize cts route finish eco_timing eco_leakage eco views abstract-report abstract-report-bad sdc-view-check sdc-view-check-bad view-corners view-corners-bad worst-paths worst-paths-bad liberty-ports leakage-breakdown leakage-workload reports image ci ci-flow signoff signoff-verdicts signoff-closed signoff-eco signoff-metal metal-grade metal metal-sources metal-netlist metal-masks metal-masks-bad metal-bad metal-mutants spare-check spare-check-bad spare-check-bad-group spare-check-bad-move spare-check-bad-tie clean FORCE
 .DELETE_ON_ERROR:
 
 all: $(addprefix grade-,$(GRADES))
@@ -156,13 +156,32 @@ $(B)/metal_route/$(TOP).odb: $(STAMPS)/metal_route.sum
 $(eval $(call final_stage,metal,$(B)/metal_route/$(TOP).odb))
 metal: $(B)/metal/$(TOP).gds
 
-# masks whose shapes differ between the delivered base and the metal revision
-metal-masks: $(B)/metal/$(TOP).gds
-	$(PYTHON_EXE) scripts/gds_masks.py $(B)/eco/$(TOP).gds $< > $(B)/metal/masks.txt
-	cat $(B)/metal/masks.txt
+# masks of the delivered base against the metal revision: the listing, failing when a held mask differs
+metal-masks: $(B)/metal/$(TOP).gds $(B)/eco/$(TOP).gds
+	$(PYTHON_EXE) scripts/gds_masks.py $(B)/eco/$(TOP).gds $< > $(B)/metal/masks.txt; status=$$?; \
+	  cat $(B)/metal/masks.txt; exit $$status
 
-# each step must fail on a bad input: a table line naming no spare, the splice fed the
-# unrouted patched DEF, and the mask list given a GDS cut short
+# the held-mask check must fail on three copies of the metal GDS: one rectangle added on M1, one on M6,
+# and the file cut at 1 MB; the rectangles lie in the keep-out, where the base has no M1 and no M6 at
+# that spot, and each failure must name its layer alone
+MASKS_BAD := $(B)/metal/masks_bad
+ADDED_SHAPE := 200.0,165.0,200.2,165.2
+masks_bad = if $(PYTHON_EXE) scripts/gds_masks.py $(B)/eco/$(TOP).gds $(MASKS_BAD)/$(1).gds > $(MASKS_BAD)/$(1).log 2>&1; then \
+  echo "gds_masks passed $(1).gds"; exit 1; fi; \
+  grep -E -x 'gds_masks: FAIL $(2)' $(MASKS_BAD)/$(1).log
+
+metal-masks-bad: $(B)/metal/$(TOP).gds $(B)/eco/$(TOP).gds
+	mkdir -p $(MASKS_BAD)
+	$(PYTHON_EXE) scripts/gds_add_shape.py $< $(MASKS_BAD)/added_m1.gds 19/0 $(ADDED_SHAPE)
+	$(call masks_bad,added_m1,1 of [0-9]+ held masks differ: 19/0 M1)
+	$(PYTHON_EXE) scripts/gds_add_shape.py $< $(MASKS_BAD)/added_m6.gds 60/0 $(ADDED_SHAPE)
+	$(call masks_bad,added_m6,1 of [0-9]+ held masks differ: 60/0 M6)
+	head -c 1000000 $< > $(MASKS_BAD)/cut.gds
+	$(call masks_bad,cut,$(MASKS_BAD)/cut.gds not read: .*)
+	rm -f $(MASKS_BAD)/*.gds
+
+# each step must fail on a bad input: a table line naming no spare, and the splice fed the
+# unrouted patched DEF
 METAL_BAD := $(B)/metal_bad
 
 metal-bad: $(B)/metal/$(TOP).gds
@@ -175,10 +194,6 @@ metal-bad: $(B)/metal/$(TOP).gds
 	  $(METAL_BAD)/spliced.def --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef > $(METAL_BAD)/splice.log 2>&1; then \
 	  echo "def_splice spliced nets that were never routed"; exit 1; fi
 	cat $(METAL_BAD)/splice.log
-	head -c 1000000 $< > $(METAL_BAD)/cut.gds
-	if $(PYTHON_EXE) scripts/gds_masks.py $(B)/eco/$(TOP).gds $(METAL_BAD)/cut.gds > $(METAL_BAD)/masks.log 2>&1; then \
-	  echo "gds_masks read a GDS cut short"; exit 1; fi
-	grep -E '^gds_masks: FAIL' $(METAL_BAD)/masks.log
 
 # views of the delivered database: timing, abstract and scan chains, then the constraints of each mode,
 # one session a corner
@@ -390,7 +405,7 @@ own-checks: $(DELIVERED)/$(TOP).gds
 	PLACED_DEF=$(DELIVERED)/$(TOP).def SYNTH_NETLIST=$(NETLIST) CHAIN_FILE=$(OWN)/scan_chains.txt \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/floorplan_check.tcl
 	$(MAKE) spare-check spare-check-bad
-	$(if $(filter metal,$(DELIVERY)),$(MAKE) metal-equivalence metal-mutants metal-masks)
+	$(if $(filter metal,$(DELIVERY)),$(MAKE) metal-equivalence metal-mutants metal-masks metal-masks-bad metal-bad)
 	$(MAKE) scan-shift PLACED_NETLIST=$(DELIVERED)/$(TOP).v SCAN_CHAINS=$(OWN)/scan_chains.txt
 	$(MAKE) clock-report clock-report-bad
 	$(MAKE) region-density

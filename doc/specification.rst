@@ -661,12 +661,33 @@ The change leaves every cell, the clock tree, the pins and the layers M1, V5,
 M6, V6 and M7 as they are. Each grade's metal configuration keeps ports,
 pins, pin order, outline, base layers and the clock tree against the leakage
 ECO's database and names M1, V5 and M6 to M9 under its held layers.
-``make metal-masks`` compares the base and metal GDS files layer by layer (a
-flattened XOR of each layer) and lists the masks that differ. Sign-off's
-layer comparison counts the M1 landing of every new V1 via on a spare's pin
-as an M1 change, although the landing lies inside the pin and the M1 mask is
-unchanged. That item is listed as a fault of the sign-off command, and the
-mask listing stands in for it.
+
+A metal revision may redraw V1, M2, V2, M3, V3, M4, V4 and M5 and no other
+layer. Every other layer of its GDS is a held mask: the front-end layers, V0
+and M1 below V1, V5 and all layers above M5, and the marker layers, each with
+its pin and label datatypes. The layer numbers are those of the LEF/DEF layer
+map in the ASAP7 platform's KLayout technology, with which the GDS is written.
+``make metal-masks`` compares the base and metal GDS files layer by layer,
+with shapes and labels flattened into the top cell's coordinates, and lists
+the masks that differ. It fails, naming each layer, when a held mask differs
+in any shape or label, and when the base has no shapes on V0, M1, V5, M6, V6
+or M7. The comparison is confined to the places where the top cells' own
+shapes or their instances differ. A layer is compared whole where a cell below
+the top differs on it or where those places are many, so an unchanged layer
+is compared exactly in either case. ``make metal-masks-bad`` shows the check
+failing on three copies of the metal GDS: one with a rectangle added on M1,
+one with a rectangle added on M6 (both in the keep-out), and one cut short at
+1 MB.
+
+Sign-off's layer comparison counts a via with each layer it joins, so the M1
+landing of every new V1 via counts as an M1 change (85 in either grade's
+metal revision), although the landing lies inside the pin and the M1 mask is
+unchanged. The landings are on nets that the change extends (the
+``rows_outstanding`` flops, ``pred_valid``, the clock gate enables, the tie
+nets) as well as on new nets. An exception of the new nets therefore cannot
+clear the item, and an exception of every changed net would also free their
+M6 and M7 wiring. The item is listed as a fault of the sign-off command, and
+the held-mask check stands in for it.
 
 Internal interfaces
 -------------------
