@@ -126,18 +126,10 @@ proc take_back {swapped} {
   return $taken
 }
 
-# swap by slack in falling steps, each step checked at both corners
-set all_swapped [dict create]
-foreach least_slack {150 100 60 30} {
-  set chosen {}
-  set remaining {}
-  foreach entry $candidates {
-    if {[cell_slack [lindex $entry 0]] >= $least_slack} {
-      lappend chosen $entry
-    } else {
-      lappend remaining $entry
-    }
-  }
+# A step's swaps stand together if the take-backs restore timing. Otherwise they are
+# undone and tried again in two halves, the cells of more slack first, down to groups
+# of 250: in one piece, the 60 and 30 ps steps were undone whole in R17.
+proc try_swaps {chosen} {
   set swapped [dict create]
   foreach entry $chosen {
     lassign $entry inst twin master
@@ -149,13 +141,36 @@ foreach least_slack {150 100 60 30} {
     if {[take_back swapped] == 0} break
     incr rounds
   }
-  if {![timing_met]} {
-    foreach {name entry} $swapped {
-      lassign $entry inst master
-      $inst swapMaster $master
-    }
-    set swapped [dict create]
+  if {[timing_met]} {
+    return $swapped
   }
+  foreach {name entry} $swapped {
+    lassign $entry inst master
+    $inst swapMaster $master
+  }
+  if {[llength $chosen] < 500} {
+    return [dict create]
+  }
+  set half [expr {[llength $chosen] / 2}]
+  set first [try_swaps [lrange $chosen 0 [expr {$half - 1}]]]
+  dict merge $first [try_swaps [lrange $chosen $half end]]
+}
+
+# swap by slack in falling steps, each step checked at both corners
+set all_swapped [dict create]
+foreach least_slack {150 100 60 30} {
+  set chosen {}
+  set remaining {}
+  foreach entry $candidates {
+    set slack [cell_slack [lindex $entry 0]]
+    if {$slack >= $least_slack} {
+      lappend chosen [linsert $entry end $slack]
+    } else {
+      lappend remaining $entry
+    }
+  }
+  set chosen [lmap entry [lsort -real -decreasing -index 3 $chosen] { lrange $entry 0 2 }]
+  set swapped [try_swaps $chosen]
   incr rvt_count [dict size $swapped]
   set all_swapped [dict merge $all_swapped $swapped]
   set candidates $remaining
