@@ -9,3 +9,5 @@ TIMING_VIEW = laypnr -exit -no_splash -threads $(THREADS) -log $(BUILD_DIR)/logs
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) $(FLOW_DIR)/image.tcl > $(BUILD_DIR)/logs/image.log 2>&1
 GDS_MERGE = $(PYTHON_EXE) $(FLOW_DIR)/gds_merge.py
 SIGNOFF = signoff run
+# flat timing of a layout against its timing views, in the router's timer: a session a view takes seconds there
+VIEW_TIMING = laypnr -exit -no_splash -threads 4 $(1)
