@@ -41,7 +41,7 @@ OWN := $(B)/$(if $(filter eco,$(DELIVERY)),own,own_$(DELIVERY))
 export VIEW_SOURCE := $(DELIVERY)
 export VIEW_FOLDER
 
-.PHONY: all grade own-checks clock-report clock-report-bad clock-report-bad-target region-density sources generated synth floorplan pdn place legalize cts route finish eco_timing eco_leakage eco views abstract-report abstract-report-bad sdc-view-check sdc-view-check-bad view-corners view-corners-bad worst-paths worst-paths-bad liberty-ports leakage-breakdown leakage-workload reports image ci ci-flow signoff signoff-verdicts signoff-closed signoff-eco signoff-metal metal-grade metal metal-sources metal-netlist metal-masks metal-masks-bad metal-bad metal-mutants spare-check spare-check-bad spare-check-bad-group spare-check-bad-move spare-check-bad-tie clean FORCE
+.PHONY: all grade own-checks clock-report clock-report-bad clock-report-bad-target region-density sources generated synth floorplan pdn place legalize cts route finish eco_timing eco_leakage eco views abstract-report abstract-report-bad sdc-view-check sdc-view-check-bad view-corners view-corners-bad view-ports view-ports-bad worst-paths worst-paths-bad leakage-breakdown leakage-workload reports image ci ci-flow signoff signoff-verdicts signoff-closed signoff-eco signoff-metal metal-grade metal metal-sources metal-netlist metal-masks metal-masks-bad metal-bad metal-mutants spare-check spare-check-bad spare-check-bad-group spare-check-bad-move spare-check-bad-tie clean FORCE
 .DELETE_ON_ERROR:
 
 all: $(addprefix grade-,$(GRADES))
@@ -201,7 +201,7 @@ VIEW_CORNERS := ss tt ff
 VIEW_MODES := func shift
 
 $(STAMPS)/$(VIEW_FOLDER).sum: $(DELIVERED)/$(TOP).gds FORCE
-	@$(call stage_sum,$(COMMON) flow/views.tcl flow/abstract.tcl flow/scan_view.tcl flow/views_sdc.tcl $(DELIVERED)/$(TOP).odb,)
+	@$(call stage_sum,$(COMMON) flow/views.tcl flow/view_derates.tcl flow/abstract.tcl flow/scan_view.tcl flow/views_sdc.tcl $(DELIVERED)/$(TOP).odb,)
 $(VIEWS)/$(TOP).lef: $(STAMPS)/$(VIEW_FOLDER).sum
 	mkdir -p $(VIEWS)
 	grep -v set_driving_cell $(SDC) > $(VIEWS)/$(TOP)_views.sdc
@@ -228,6 +228,38 @@ abstract-report-bad: $(BLOATED)/$(TOP).lef
 	if ABSTRACT_LEF=$< REPORT_FILE=$(BLOATED)/abstract_report.txt $(ABSTRACT_REPORT) > $(BLOATED)/abstract_report.log 2>&1; then \
 	  echo "abstract report passed an abstract that obstructs the keep-out"; exit 1; fi
 	grep -E '^FAIL' $(BLOATED)/abstract_report.log
+
+# every constrained port bit of the SS and FF timing views against flat timing of the delivered layout at the
+# views' own index points, late at SS and early at FF; a view more than 2 ps optimistic fails. The bad input
+# is the SS view with the clock-to-output tables of one bus bit moved 5 ps earlier, which must fail on that bit.
+VIEW_PORTS = PLACED_DEF=$(DELIVERED)/$(TOP).def PLACED_SPEF=$(DELIVERED)/$(TOP).spef SDC_FILE=$(VIEWS)/$(TOP)_views.sdc \
+  $(call VIEW_TIMING,scripts/view_ports.tcl)
+VIEW_PORTS_DIR := $(OWN)/view_ports
+SHIFTED_PORT := pred_data[37]
+
+view-ports: $(VIEWS)/$(TOP).lef
+	mkdir -p $(VIEW_PORTS_DIR)
+	status=0; for corner in ss ff; do \
+	  VIEW_LIBERTY=$(VIEWS)/$(TOP)_$$corner.lib REPORT_FILE=$(VIEW_PORTS_DIR)/$$corner.txt $(VIEW_PORTS) \
+	    > $(VIEW_PORTS_DIR)/$$corner.log 2>&1 || status=1; \
+	  grep -E '^(FAIL|view ports)' $(VIEW_PORTS_DIR)/$$corner.log | tail -n 20; \
+	  grep -q '^view ports: PASS' $(VIEW_PORTS_DIR)/$$corner.log || status=1; \
+	done; exit $$status
+
+$(VIEW_PORTS_DIR)/bad/$(TOP)_ss.lib: $(VIEWS)/$(TOP).lef
+	mkdir -p $(@D)
+	awk -v port='$(SHIFTED_PORT)' '/^    pin\(/ { inside = index($$0, "pin(\"" port "\")") > 0 } \
+	  inside && /cell_(rise|fall)\(/ { table = 1 } \
+	  table && /"/ { split($$0, part, "\""); count = split(part[2], value, ","); text = ""; \
+	    for (i = 1; i <= count; i++) text = text (i > 1 ? "," : "") sprintf("%.3f", value[i] - 5); \
+	    $$0 = part[1] "\"" text "\"" part[3] } \
+	  table && /\}/ { table = 0 } { print }' $(VIEWS)/$(TOP)_ss.lib > $@
+	cmp -s $@ $(VIEWS)/$(TOP)_ss.lib && { echo "$(SHIFTED_PORT) not found in the SS view"; rm $@; exit 1; } || true
+
+view-ports-bad: $(VIEW_PORTS_DIR)/bad/$(TOP)_ss.lib
+	if VIEW_LIBERTY=$< REPORT_FILE=$(VIEW_PORTS_DIR)/bad/ss.txt $(VIEW_PORTS) > $(VIEW_PORTS_DIR)/bad/ss.log 2>&1; then \
+	  echo "view ports passed a view with $(SHIFTED_PORT) 5 ps early"; exit 1; fi
+	grep -F 'FAIL $(SHIFTED_PORT):' $(VIEW_PORTS_DIR)/bad/ss.log
 
 # each delivered constraints file against the project's constraints, worst slack by port group, in fresh
 # sessions; the check must fail on the fast corner's file timed at the slow corner
@@ -308,15 +340,6 @@ worst-paths-bad: $(CUT_PARASITICS)/$(TOP).spef
 	  echo "worst paths passed a layout without its parasitics"; exit 1; fi
 	grep -E '^FAIL .*no parasitics' $(CUT_PARASITICS)/worst_paths.log
 
-# setup and clock-to-output of a few ports of each interface in the slow-corner timing view, against the
-# same ports timed on the delivered layout
-liberty-ports: $(VIEWS)/$(TOP).lef
-	mkdir -p $(OWN)
-	PLACED_DEF=$(DELIVERED)/$(TOP).def PLACED_SPEF=$(DELIVERED)/$(TOP).spef LIBERTY_VIEW=$(VIEWS)/$(TOP)_ss.lib \
-	  REPORT_FILE=$(OWN)/liberty_ports.txt openroad -no_init -no_splash -threads 4 -exit scripts/liberty_ports.tcl \
-	  > $(OWN)/liberty_ports.log 2>&1; status=$$?; grep -E '^(FAIL|interface|command|request|rows|prediction|apb) ' \
-	  $(OWN)/liberty_ports.log; exit $$status
-
 # TT leakage by threshold flavour and cell class, before and after the leakage ECO; ACTIVITY_FILE (SAIF
 # or VCD) and ACTIVITY_SCOPE give a workload's activity, else the timer's default stands
 LEAKAGE_BREAKDOWN = openroad -no_init -no_splash -threads 4 -exit scripts/leakage_breakdown.tcl
@@ -335,7 +358,7 @@ leakage-workload:
 	$(PYTHON) scripts/leakage_workload.py build/signoff/$(CONFIG)/power/instances.tsv build/signoff/$(CONFIG)_eco/power/instances.tsv
 
 # path, port and leakage reports of the delivered layout
-reports: worst-paths liberty-ports leakage-breakdown
+reports: worst-paths leakage-breakdown
 
 $(B)/reports/layout.png: $(B)/eco/$(TOP).gds
 	$(PICTURE)
@@ -411,6 +434,7 @@ own-checks: $(DELIVERED)/$(TOP).gds
 	$(MAKE) region-density
 	$(MAKE) abstract-report abstract-report-bad
 	$(MAKE) view-corners view-corners-bad
+	$(MAKE) view-ports view-ports-bad
 	$(MAKE) sdc-view-check
 
 # spare groups of the delivered layout against the specification's targets, with the chain list that the

@@ -22,7 +22,9 @@ read_sdc $::env(SDC_FILE)
 if {$constraints_only} {
   source $::env(FLOW_DIR)/views_sdc.tcl
 } else {
-  write_timing_model -corner $::env(VIEW_CORNER) -library_name ${top}_$::env(VIEW_CORNER) $view_dir/${top}_$::env(VIEW_CORNER).lib
+  set view_file $view_dir/${top}_$::env(VIEW_CORNER).lib
+  write_timing_model -corner $::env(VIEW_CORNER) -library_name ${top}_$::env(VIEW_CORNER) $view_file
+  source $::env(FLOW_DIR)/view_derates.tcl
   if {$::env(VIEW_CORNER) eq "ss"} {
     source $::env(FLOW_DIR)/abstract.tcl
     source $::env(FLOW_DIR)/scan_view.tcl
