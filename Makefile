@@ -41,7 +41,7 @@ OWN := $(B)/$(if $(filter eco,$(DELIVERY)),own,own_$(DELIVERY))
 export VIEW_SOURCE := $(DELIVERY)
 export VIEW_FOLDER
 
-.PHONY: all grade own-checks clock-report clock-report-bad clock-report-bad-target region-density sources generated synth floorplan pdn place legalize cts route finish eco_timing eco_leakage eco views abstract-report abstract-report-bad sdc-view-check sdc-view-check-bad view-corners view-corners-bad view-ports view-ports-bad worst-paths worst-paths-bad leakage-breakdown leakage-workload reports image ci ci-flow signoff signoff-verdicts signoff-closed signoff-eco signoff-metal metal-grade metal metal-sources metal-netlist metal-masks metal-masks-bad metal-bad metal-mutants spare-check spare-check-bad spare-check-bad-group spare-check-bad-move spare-check-bad-tie clean FORCE
+.PHONY: all grade own-checks clock-report clock-report-bad clock-report-bad-target region-density sources generated synth floorplan pdn place legalize cts route finish eco_timing eco_leakage eco views abstract-report abstract-report-bad sdc-view-check sdc-view-check-bad view-corners view-corners-bad view-ports view-ports-bad clock-spacing clock-spacing-bad metal-bad-held worst-paths worst-paths-bad leakage-breakdown leakage-workload reports image ci ci-flow signoff signoff-verdicts signoff-closed signoff-eco signoff-metal metal-grade metal metal-sources metal-netlist metal-masks metal-masks-bad metal-bad metal-mutants spare-check spare-check-bad spare-check-bad-group spare-check-bad-move spare-check-bad-tie clean FORCE
 .DELETE_ON_ERROR:
 
 all: $(addprefix grade-,$(GRADES))
@@ -261,6 +261,51 @@ view-ports-bad: $(VIEW_PORTS_DIR)/bad/$(TOP)_ss.lib
 	  echo "view ports passed a view with $(SHIFTED_PORT) 5 ps early"; exit 1; fi
 	grep -F 'FAIL $(SHIFTED_PORT):' $(VIEW_PORTS_DIR)/bad/ss.log
 
+# clock spacing: every wire of a net with the clock tree's non-default rule against every other net's
+# wiring, special wiring, ports and cell pins, at the rule's spacing per layer, in the delivered layout
+CELL_LEFS := $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+CLOCK_SPACING = $(PYTHON) scripts/clock_spacing.py $(1) --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(addprefix --cell-lef ,$(CELL_LEFS))
+SPACING_BAD := $(OWN)/clock_spacing_bad
+
+clock-spacing: $(DELIVERED)/$(TOP).def
+	mkdir -p $(OWN)
+	$(call CLOCK_SPACING,$<) --report $(OWN)/clock_spacing.txt
+
+# the check must fail on a copy with one wire of another net on the track beside a clock wire, naming
+# that wire, and on a copy cut short
+clock-spacing-bad: $(DELIVERED)/$(TOP).def
+	mkdir -p $(SPACING_BAD)
+	$(PYTHON) scripts/def_wire_beside_clock.py $< $(SPACING_BAD)/beside.def --layer M4 --offset 0.048 \
+	  > $(SPACING_BAD)/beside.txt
+	cat $(SPACING_BAD)/beside.txt
+	$(call CLOCK_SPACING,$(SPACING_BAD)/beside.def) > $(SPACING_BAD)/beside.log; \
+	  if [ $$? -ne 1 ]; then echo "clock_spacing passed a wire beside a clock wire"; exit 1; fi
+	net=$$(sed -n 's/.* has a wire of \([^ ]*\) on M4 .*/\1/p' $(SPACING_BAD)/beside.txt); \
+	  grep -F " $$net " $(SPACING_BAD)/beside.log | grep -E '^M4 .* spacing 0\.024 required 0\.048 um$$'
+	head -c 20000000 $< > $(SPACING_BAD)/cut.def
+	$(call CLOCK_SPACING,$(SPACING_BAD)/cut.def) > $(SPACING_BAD)/cut.log; \
+	  if [ $$? -ne 2 ]; then echo "clock_spacing did not fail on a cut DEF"; exit 1; fi
+	grep -E '^clock_spacing: FAIL ' $(SPACING_BAD)/cut.log
+	rm -f $(SPACING_BAD)/*.def
+
+# the splice must also fail when the router moved a held net: a copy of the scratch DEF with one
+# wire point of a held net shifted by one M3 track (to go into metal-bad)
+metal-bad-held: $(B)/metal_route/$(TOP).odb
+	mkdir -p $(METAL_BAD)
+	awk -v skip="$$(tr '\n' ' ' < $(B)/metal_eco/changed_nets.txt)" \
+	  'BEGIN { split(skip, names, " "); for (i in names) changed[names[i]] = 1 } /^NETS / { inside = 1 } \
+	  inside && !done && /^    - / { net = !($$2 in changed) && $$2 !~ /_branch$$/ && $$0 !~ /NONDEFAULTRULE/ } \
+	  inside && net && !done && /\+ ROUTED M3 \( [0-9]+ [0-9]+ \) \( \* [0-9]+ \)/ { sub(/\( [0-9]+ /, "( " $$5 + 36 " "); done = 1 } \
+	  /;[ \t]*$$/ { net = 0 } { print } END { exit !done }' $(B)/metal_route/scratch.def > $(METAL_BAD)/scratch_moved.def
+	if $(PYTHON) scripts/def_splice.py $(B)/metal_eco/$(TOP).def $(METAL_BAD)/scratch_moved.def \
+	  $(B)/metal_eco/changed_nets.txt $(METAL_BAD)/held.def --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  --branches $(B)/metal_route/branches.txt --held > $(METAL_BAD)/held.log 2>&1; then \
+	  echo "def_splice took a scratch DEF in which a held net moved"; exit 1; fi
+	grep -E '^def_splice: the router changed 1 held nets: ' $(METAL_BAD)/held.log
+	rm -f $(METAL_BAD)/scratch_moved.def $(METAL_BAD)/held.def
+
 # each delivered constraints file against the project's constraints, worst slack by port group, in fresh
 # sessions; the check must fail on the fast corner's file timed at the slow corner
 SDC_VIEW_CHECK = PLACED_DEF=$(DELIVERED)/$(TOP).def PLACED_SPEF=$(DELIVERED)/$(TOP).spef \
@@ -428,13 +473,14 @@ own-checks: $(DELIVERED)/$(TOP).gds
 	PLACED_DEF=$(DELIVERED)/$(TOP).def SYNTH_NETLIST=$(NETLIST) CHAIN_FILE=$(OWN)/scan_chains.txt \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/floorplan_check.tcl
 	$(MAKE) spare-check spare-check-bad
-	$(if $(filter metal,$(DELIVERY)),$(MAKE) metal-equivalence metal-mutants metal-masks metal-masks-bad metal-bad)
+	$(if $(filter metal,$(DELIVERY)),$(MAKE) metal-equivalence metal-mutants metal-masks metal-masks-bad metal-bad metal-bad-held)
 	$(MAKE) scan-shift PLACED_NETLIST=$(DELIVERED)/$(TOP).v SCAN_CHAINS=$(OWN)/scan_chains.txt
 	$(MAKE) clock-report clock-report-bad
 	$(MAKE) region-density
 	$(MAKE) abstract-report abstract-report-bad
 	$(MAKE) view-corners view-corners-bad
 	$(MAKE) view-ports view-ports-bad
+	$(MAKE) clock-spacing clock-spacing-bad
 	$(MAKE) sdc-view-check
 
 # spare groups of the delivered layout against the specification's targets, with the chain list that the

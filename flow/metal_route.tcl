@@ -1,6 +1,7 @@
-# The router moves neighbouring wires and clock trunks of regular nets when it routes an
-# ECO, even fixed ones, so the changed nets are routed in this scratch session with every
-# other net held as special wiring, and only their wiring is spliced into the patched DEF.
+# The changed nets are routed in this scratch session, and only their wiring is spliced into
+# the patched DEF. Every other net stays a regular net with its wiring FIXED. Held as special
+# wiring, the other nets made the router lift nearly all the guides' M2 and M3 wire to M4 and
+# M5, and the clock nets lost their non-default rule.
 
 set platform $::env(PLATFORM_DIR)
 set top $::env(TOP)
@@ -35,10 +36,12 @@ foreach name [split [read $channel] "\n"] {
 close $channel
 
 # A net that keeps its base wiring gets its new pins joined by a branch: a net of this
-# session alone from those pins to the nearest pin the net already has, whose wiring is
-# added to the net's own in the splice.
+# session alone from those pins to the via that the net has on its nearest old pin, whose
+# wiring is added to the net's own in the splice.
 set branch_file $output/branches.txt
 set branch_map [open $branch_file w]
+set branch_parents [dict create]
+set branch_anchors [dict create]
 set channel [open $::env(BRANCH_NETS)]
 foreach line [split [read $channel] "\n"] {
   set words [regexp -all -inline {\S+} $line]
@@ -79,12 +82,14 @@ foreach line [split [read $channel] "\n"] {
     error "metal_route: [$net getName] has no pin to join a branch to"
   }
   set branch [odb::dbNet_create $block [$net getName]_branch]
-  foreach iterm [concat $new_pins [list $anchor]] {
+  foreach iterm $new_pins {
     [$iterm getInst] setDoNotTouch 0
     $iterm disconnect
     $iterm connect $branch
   }
   dict set changed [$branch getName] $branch
+  dict set branch_parents [$net getName] $net
+  dict set branch_anchors [$net getName] [list $branch [$anchor getBBox]]
   puts $branch_map "[$branch getName] [$net getName]"
   puts [format "metal_route: branch of %s from %d new pins to %s/%s, %.1f um away" [$net getName] [llength $new_pins] \
     [[$anchor getInst] getName] [[$anchor getMTerm] getName] [expr {$nearest / [$block getDbUnitsPerMicron]}]]
@@ -95,18 +100,21 @@ if {![dict size $changed]} {
   error "metal_route: no changed nets in $changed_file or $::env(BRANCH_NETS)"
 }
 
-# every other net held as special wiring, shape for shape, vias and patches included
+# A net with a branch is held as special wiring, shape for shape. The branch ends on a block
+# pin over the M2 of the net's V1 via on the anchor pin, and that via is held as the branch's
+# own metal: ending on the cell pin instead, the branch needed a second V1 there, which the
+# narrow ENA pin of an ICG either refused (DRT-0073) or took with an M1 overhang. The markers
+# left between branch and net in this session are between parts of one net after the splice.
 set shape [odb::dbShape]
 set walker [odb::dbWireShapeItr]
-set held 0
-set held_shapes 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $changed [$net getName]]} continue
+set anchor_terms {}
+dict for {name net} $branch_parents {
   $net setSpecial
-  incr held
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
   set special_wire [odb::dbSWire_create $net ROUTED]
+  lassign [dict get $branch_anchors $name] branch anchor_box
+  set anchor_wire [odb::dbSWire_create $branch ROUTED]
   $walker begin $wire
   while {[$walker next $shape]} {
     if {[$shape isVia]} {
@@ -115,16 +123,96 @@ foreach net [$block getNets] {
         set via [$shape getVia]
       }
       lassign [$shape getViaXY] x y
-      odb::dbSBox_create $special_wire $via $x $y NONE
+      set owner $special_wire
+      if {[[$via getBottomLayer] getName] eq "M1" && $x >= [$anchor_box xMin] && $x <= [$anchor_box xMax]
+          && $y >= [$anchor_box yMin] && $y <= [$anchor_box yMax]} {
+        set owner $anchor_wire
+        set bterm [$block findBTerm [$branch getName]_anchor]
+        if {$bterm eq "NULL"} {
+          set bterm [odb::dbBTerm_create $branch [$branch getName]_anchor]
+          $bterm setIoType INPUT
+          lappend anchor_terms $bterm
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        foreach via_box [$via getBoxes] {
+          if {[[$via_box getTechLayer] getName] eq "M2"} {
+            odb::dbBox_create $bpin [$via_box getTechLayer] [expr {$x + [$via_box xMin]}] [expr {$y + [$via_box yMin]}] \
+              [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}]
+          }
+        }
+        $bpin setPlacementStatus FIRM
+        puts "metal_route: [$branch getName] ends on the V1 via of $name at $x $y"
+      }
+      odb::dbSBox_create $owner $via $x $y NONE
     } else {
       set box [$shape getBox]
       odb::dbSBox_create $special_wire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
     }
-    incr held_shapes
   }
   odb::dbWire_destroy $wire
+  if {[$block findBTerm [$branch getName]_anchor] eq "NULL"} {
+    error "metal_route: $name has no V1 via on the anchor of [$branch getName]"
+  }
 }
-puts "metal_route: $held nets held as special wiring, $held_shapes shapes"
+
+# every other net held as fixed wiring; the splice fails if the router changed one all the same
+set held {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $changed [$net getName]]} continue
+  lappend held [list $net [$net getWireType]]
+  $net setWireType FIXED
+}
+puts "metal_route: [llength $held] nets held as fixed wiring, [dict size $branch_parents] as special wiring"
+
+# The router keeps the rule of a held clock net only in part (an M5 wire of the 1.125 GHz
+# change sat on the next track to clknet_0_pclk), so each clock shape on M2 to M5 is also an
+# obstruction with the rule's spacing. M2 on the net's own pins is left out, where the router
+# tapers to the layer's own spacing and the clock spacing check does the same.
+set dbu [$block getDbUnitsPerMicron]
+set obstructions 0
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || [$net isSpecial] || [dict exists $changed [$net getName]]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set pins [lmap iterm [$net getITerms] { $iterm getBBox }]
+  set boxes {}
+  $walker begin $wire
+  while {[$walker next $shape]} {
+    if {![$shape isVia]} {
+      set box [$shape getBox]
+      lappend boxes [list [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      continue
+    }
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} {
+      set via [$shape getVia]
+    }
+    lassign [$shape getViaXY] x y
+    foreach via_box [$via getBoxes] {
+      if {[[$via_box getTechLayer] getType] eq "ROUTING"} {
+        lappend boxes [list [$via_box getTechLayer] [expr {$x + [$via_box xMin]}] [expr {$y + [$via_box yMin]}] \
+          [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}]]
+      }
+    }
+  }
+  foreach entry $boxes {
+    lassign $entry layer x0 y0 x1 y1
+    set level [$layer getRoutingLevel]
+    if {$level < 2 || $level > 5} continue
+    set on_pin 0
+    foreach pin $pins {
+      if {$level == 2 && $x0 <= [$pin xMax] && $x1 >= [$pin xMin] && $y0 <= [$pin yMax] && $y1 >= [$pin yMin]} {
+        set on_pin 1
+      }
+    }
+    if {$on_pin} continue
+    create_obstruction -region [lmap value [list $x0 $y0 $x1 $y1] { expr {double($value) / $dbu} }] -layer [$layer getName] \
+      -min_spacing [expr {double([[$rule getLayerRule $layer] getSpacing]) / $dbu}]
+    incr obstructions
+  }
+}
+puts "metal_route: $obstructions obstructions hold the clock rule around held clock wiring"
 
 # the changed nets lose their old wiring and are routed on M2 to M5 alone
 dict for {name net} $changed {
@@ -136,7 +224,7 @@ dict for {name net} $changed {
 puts "metal_route: [dict size $changed] changed nets to route"
 
 set_routing_layers -signal M2-M5
-global_route -critical_nets_percentage 0 -congestion_report_file $output/congestion.rpt
+global_route -critical_nets_percentage 0 -congestion_report_file $output/congestion.rpt -guide_file $output/guides.txt
 detailed_route -bottom_routing_layer M2 -top_routing_layer M5 -no_timing -output_drc $output/drc.rpt
 
 set unrouted {}
@@ -148,11 +236,21 @@ dict for {name net} $changed {
 if {[llength $unrouted]} {
   error "metal_route: [llength $unrouted] changed nets without wiring: [lrange $unrouted 0 9]"
 }
+
+# the held nets get their own wire type back, so that the splice compares them with the patched DEF
+foreach entry $held {
+  lassign $entry net type
+  $net setWireType $type
+}
+# the block pins of the branches go, so that the splice finds only the net's own pins
+foreach bterm $anchor_terms {
+  odb::dbBTerm_destroy $bterm
+}
 write_def $output/scratch.def
 
 # splice, then the spliced DEF as a fresh database for the finishing stage
 puts [exec python3 [file dirname $::env(FLOW_DIR)]/scripts/def_splice.py $patched_def $output/scratch.def $changed_file \
-  $output/$top.def --lef $platform/lef/asap7_tech_1x_201209.lef --layers M2-M5 --branches $branch_file]
+  $output/$top.def --lef $platform/lef/asap7_tech_1x_201209.lef --layers M2-M5 --branches $branch_file --held]
 ord::clear
 read_layout $output/$top.def
 write_db $output/$top.odb

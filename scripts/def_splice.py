@@ -185,6 +185,8 @@ def main():
     parser.add_argument("--lef", required=True)
     parser.add_argument("--layers", default="M2-M5")
     parser.add_argument("--branches", help="lines of a branch net of the routed DEF and the net it joins")
+    parser.add_argument("--held", action="store_true",
+                        help="every other regular net of the routed DEF must be as in the patched DEF")
     arguments = parser.parse_args()
 
     try:
@@ -224,6 +226,17 @@ def main():
     routed_vias.update(def_vias(routed))
     patched_nets, _, _ = net_statements(patched)
     routed_nets, _, _ = net_statements(routed)
+
+    # nets that the router was to leave alone, where the scratch session kept them regular
+    if arguments.held:
+        skipped = set(changed) | set(branches) | set(branches.values())
+        moved = [net for net, (_, _, tokens) in patched_nets.items()
+                 if net not in skipped and (net not in routed_nets or routed_nets[net][2] != tokens)]
+        if moved:
+            fail(f"the router changed {len(moved)} held nets: {' '.join(moved[:10])}")
+        extra = set(routed_nets) - set(patched_nets) - set(branches.values())
+        if extra:
+            fail(f"{arguments.routed} has nets that {arguments.patched} lacks: {' '.join(sorted(extra)[:10])}")
 
     replacements = {}
     old_total = {}
