@@ -26,7 +26,26 @@ proc timing_met {} {
       return 0
     }
   }
+  if {[macro_slack] < $::macro_floor} {
+    return 0
+  }
   expr {[sta::endpoint_violation_count max] <= $::setup_misses}
+}
+
+# The paths into the macros keep the margin that the macro clock targets were set for: swaps
+# may not take their setup slack at SS below 50 ps, or below its closed figure where that is
+# less. Their timing views are typical ones derated by 10%, and the 10 ps kept elsewhere left
+# the 1.125 GHz stores' write setup at 29 ps (R18).
+set macro_inputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram7_64x256"] -filter "direction == input"]
+proc macro_slack {} {
+  set worst 1e9
+  foreach pin $::macro_inputs {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
 }
 
 # setup slack of a cell: the worst of its signal pins at the slow corner
@@ -79,6 +98,9 @@ set rvt_before $rvt_count
 set setup_keep 10.0
 set slack_floor [lmap value [slack_figures] keep [list $setup_keep 0.0 0.0] { expr {min($keep, $value)} }]
 set setup_misses [sta::endpoint_violation_count max]
+set macro_keep 50.0
+set macro_floor [expr {min($macro_keep, [macro_slack])}]
+puts [format "eco_leakage: %d macro inputs, setup slack at SS kept at %.1f ps" [llength $macro_inputs] $macro_floor]
 if {[tcl::mathfunc::min {*}$slack_floor] < 0} {
   puts "eco_leakage: the closed database misses timing, so swaps are held to its figures $slack_floor"
 }
@@ -91,6 +113,10 @@ proc missed_paths {} {
       set path [$path_end path]
       lappend found [list "$delay $corner [get_full_name [$path pin]]" $path]
     }
+  }
+  foreach path_end [find_timing_paths -path_delay max -corner ss -to $::macro_inputs -slack_max $::macro_floor -group_path_count 100000 -endpoint_path_count 1] {
+    set path [$path_end path]
+    lappend found [list "macro [get_full_name [$path pin]]" $path]
   }
   return $found
 }
