@@ -41,7 +41,7 @@ OWN := $(B)/$(if $(filter eco,$(DELIVERY)),own,own_$(DELIVERY))
 export VIEW_SOURCE := $(DELIVERY)
 export VIEW_FOLDER
 
-.PHONY: all grade own-checks clock-report clock-report-bad clock-report-bad-target region-density sources generated synth floorplan pdn place legalize cts route finish eco_timing eco_leakage eco views abstract-report abstract-report-bad sdc-view-check sdc-view-check-bad view-corners view-corners-bad view-ports view-ports-bad clock-spacing clock-spacing-bad metal-bad-held worst-paths worst-paths-bad leakage-breakdown leakage-workload reports image ci ci-flow signoff signoff-verdicts signoff-closed signoff-eco signoff-metal metal-grade metal metal-sources metal-netlist metal-masks metal-masks-bad metal-bad metal-mutants spare-check spare-check-bad spare-check-bad-group spare-check-bad-move spare-check-bad-tie clean FORCE
+.PHONY: all grade own-checks clock-report clock-report-bad clock-report-bad-target region-density sources generated synth floorplan pdn place legalize cts route finish eco_timing eco_leakage eco views abstract-report abstract-report-bad sdc-view-check sdc-view-check-bad view-corners view-corners-bad view-ports view-ports-bad clock-spacing clock-spacing-bad clock-spacing-cases metal-bad-held worst-paths worst-paths-bad leakage-breakdown leakage-workload reports image ci ci-flow signoff release-timeline release-timeline-bad signoff-verdicts signoff-closed signoff-eco signoff-metal metal-grade metal metal-sources metal-netlist metal-masks metal-masks-bad metal-masks-cases metal-bad metal-mutants spare-check spare-check-bad spare-check-bad-group spare-check-bad-move spare-check-bad-tie clean FORCE
 .DELETE_ON_ERROR:
 
 all: $(addprefix grade-,$(GRADES))
@@ -180,6 +180,23 @@ metal-masks-bad: $(B)/metal/$(TOP).gds $(B)/eco/$(TOP).gds
 	$(call masks_bad,cut,$(MASKS_BAD)/cut.gds not read: .*)
 	rm -f $(MASKS_BAD)/*.gds
 
+# the same check on a small pair of layouts with no layout run, for CI: it must pass on the pair, whose
+# metal revision adds an M3 rectangle, and fail on copies with one M1 and one M6 rectangle added
+MASK_CASES := build/mask_cases
+mask_case_bad = if $(PYTHON_EXE) scripts/gds_masks.py $(MASK_CASES)/base.gds $(MASK_CASES)/$(1).gds > $(MASK_CASES)/$(1).log 2>&1; then \
+  echo "gds_masks passed $(1).gds"; exit 1; fi; \
+  grep -E -x 'gds_masks: FAIL $(2)' $(MASK_CASES)/$(1).log
+
+metal-masks-cases:
+	mkdir -p $(MASK_CASES)
+	$(PYTHON_EXE) scripts/gds_mask_cases.py $(MASK_CASES)/base.gds $(MASK_CASES)/metal.gds
+	$(PYTHON_EXE) scripts/gds_masks.py $(MASK_CASES)/base.gds $(MASK_CASES)/metal.gds > $(MASK_CASES)/metal.log; \
+	  status=$$?; tail -n 1 $(MASK_CASES)/metal.log; exit $$status
+	$(PYTHON_EXE) scripts/gds_add_shape.py $(MASK_CASES)/metal.gds $(MASK_CASES)/added_m1.gds 19/0 5.0,5.0,5.2,5.2
+	$(call mask_case_bad,added_m1,1 of [0-9]+ held masks differ: 19/0 M1)
+	$(PYTHON_EXE) scripts/gds_add_shape.py $(MASK_CASES)/metal.gds $(MASK_CASES)/added_m6.gds 60/0 5.0,5.0,5.2,5.2
+	$(call mask_case_bad,added_m6,1 of [0-9]+ held masks differ: 60/0 M6)
+
 # each step must fail on a bad input: a table line naming no spare, and the splice fed the
 # unrouted patched DEF
 METAL_BAD := $(B)/metal_bad
@@ -289,6 +306,15 @@ clock-spacing-bad: $(DELIVERED)/$(TOP).def
 	  if [ $$? -ne 2 ]; then echo "clock_spacing did not fail on a cut DEF"; exit 1; fi
 	grep -E '^clock_spacing: FAIL ' $(SPACING_BAD)/cut.log
 	rm -f $(SPACING_BAD)/*.def
+
+# the check on two small layouts, with a wire of another net 0.048 and 0.024 um from a clock wire on M4:
+# the first must pass and the second fail, naming that place
+clock-spacing-cases:
+	mkdir -p build
+	$(call CLOCK_SPACING,tests/clock_spacing/clear.def)
+	$(call CLOCK_SPACING,tests/clock_spacing/close.def) > build/clock_spacing_close.txt; \
+	  if [ $$? -ne 1 ]; then cat build/clock_spacing_close.txt; echo "clock_spacing did not fail on a wire beside a clock wire"; exit 1; fi
+	grep -E '^M4 +clock_root +data_wire .* spacing 0\.024 required 0\.048 um$$' build/clock_spacing_close.txt
 
 # the splice must also fail when the router moved a held net: a copy of the scratch DEF with one
 # wire point of a held net shifted by one M3 track (to go into metal-bad)
@@ -427,36 +453,74 @@ ci-flow: place
 ci:
 	bash scripts/ci.sh
 
-# both grades built side by side (the patched sources, which they share, first), then the six whole
-# sign-offs: each grade's closed design beside its leakage recovery, then the metal revisions one at a
-# time (two metal runs side by side were killed for memory at their start in R16); then the own checks of
-# both grades' bases and metal revisions, which would run the machine out of memory beside a sign-off.
-# A failing sign-off does not stop the others or the own checks, and the last step lists each run's
-# verdict line and fails unless every one is SIGNOFF PASS. SIGNOFF_FLAGS=--release for a release.
+# The release run follows RELEASE_STEPS: the steps run in order, and the jobs of a step (joined by +,
+# each NAME@THREADS) side by side. Jobs are the build of both grades, the six whole sign-offs and the own
+# checks of each grade's base and metal revision. make release-timeline computes the timeline from the
+# wall times and peak memory measured in runs/release_usage.csv and fails where a step's peaks exceed
+# 42 GiB, its threads the 15 cores, or the run would end later than a session's seventh hour; make
+# signoff stops there. A failing job does not stop the others, and the last step lists each sign-off's
+# verdict and each own check's status and fails unless all pass. SIGNOFF_FLAGS=--release for a release.
+RELEASE_STEPS := build@14 \
+  $(TOP)@7+$(TOP)_1250@7 \
+  $(TOP)_eco@7+own-1125-eco@4 \
+  $(TOP)_1250_eco@7+own-1250-eco@4 \
+  $(TOP)_metal@7+own-1125-metal@4 \
+  $(TOP)_1250_metal@7+own-1250-metal@4
 SIGNOFF_JOBS ?= 7
 SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIGS := $(TOP) $(TOP)_eco $(TOP)_metal $(TOP)_1250 $(TOP)_1250_eco $(TOP)_1250_metal
-signoff:
-	$(MAKE) metal-sources
-	$(MAKE) -j2 all
-	-$(MAKE) GRADE=1125 -j2 -k signoff-closed signoff-eco
-	-$(MAKE) GRADE=1250 -j2 -k signoff-closed signoff-eco
-	-$(MAKE) GRADE=1125 signoff-metal
-	-$(MAKE) GRADE=1250 signoff-metal
-	$(MAKE) GRADE=1125 own-checks
-	$(MAKE) GRADE=1125 DELIVERY=metal own-checks
-	$(MAKE) GRADE=1250 own-checks
-	$(MAKE) GRADE=1250 DELIVERY=metal own-checks
+OWN_RUNS := own-1125-eco own-1125-metal own-1250-eco own-1250-metal
+
+release-timeline:
+	$(PYTHON) scripts/release_timeline.py runs/release_usage.csv $(RELEASE_STEPS)
+
+# the timeline must fail where a step's peaks pass the memory bar: both leakage ECOs side by side
+release-timeline-bad:
+	mkdir -p build
+	if $(PYTHON) scripts/release_timeline.py runs/release_usage.csv $(TOP)_eco@7+$(TOP)_1250_eco@7 \
+	  > build/release_timeline_bad.txt; then echo "release timeline passed both leakage ECOs side by side"; exit 1; fi
+	grep -E '^release_timeline: FAIL step 1: peaks add' build/release_timeline_bad.txt
+
+signoff: release-timeline
+	mkdir -p build/signoff
+	status=0; for step in $(RELEASE_STEPS); do \
+	  jobs=$$(echo $$step | tr '+' ' '); \
+	  $(MAKE) -k -j$$(echo $$jobs | wc -w) $$(for job in $$jobs; do printf 'job-%s ' $$job; done) || status=1; \
+	done; echo "release steps ended, status $$status"
 	$(MAKE) signoff-verdicts
+
+# a job of the release run; the build (both grades side by side, half the threads each) and the own
+# checks record their time and memory as sign-off does
+MEASURED = { $(1) & run=$$!; $(PYTHON) scripts/peak_memory.py $$run build/signoff/$(2).usage "$(2)@$$threads" & \
+  wait $$run; status=$$?; wait; cat build/signoff/$(2).usage; }
+job-%:
+	@mkdir -p build/signoff
+	@name=$(word 1,$(subst @, ,$*)); threads=$(word 2,$(subst @, ,$*)); \
+	case $$name in \
+	  build) $(call MEASURED,{ $(MAKE) metal-sources && $(MAKE) -j2 all THREADS=$$((threads / 2)); } > build/signoff/build.log 2>&1,build); \
+	    exit $$status ;; \
+	  own-*) set -- $$(echo $$name | tr '-' ' '); \
+	    $(call MEASURED,$(MAKE) GRADE=$$2 DELIVERY=$$3 THREADS=$$threads own-checks > build/signoff/$$name.log 2>&1,$$name); \
+	    echo $$status > build/signoff/$$name.status; exit $$status ;; \
+	  $(TOP)*) grade=$$(case $$name in *_1250*) echo 1250 ;; *) echo 1125 ;; esac); \
+	    kind=$$(case $$name in *_eco) echo eco ;; *_metal) echo metal ;; *) echo closed ;; esac); \
+	    $(MAKE) GRADE=$$grade SIGNOFF_JOBS=$$threads signoff-$$kind > /dev/null ;; \
+	  *) echo "unknown release job $$name"; exit 1 ;; \
+	esac
+
 signoff-verdicts:
 	@status=0; for config in $(SIGNOFF_CONFIGS); do \
 	  verdict=$$(tail -n 1 build/signoff/$$config.log 2>/dev/null); echo "$$config: $${verdict:-no verdict}"; \
-	  case "$$verdict" in "SIGNOFF PASS "*) ;; *) status=1 ;; esac; done; exit $$status
+	  case "$$verdict" in "SIGNOFF PASS "*) ;; *) status=1 ;; esac; done; \
+	for run in $(OWN_RUNS); do \
+	  result=$$(cat build/signoff/$$run.status 2>/dev/null); echo "$$run: $${result:-no status}"; \
+	  [ "$$result" = 0 ] || status=1; done; exit $$status
+
 # each run's output in build/signoff/NAME.log, beside the folder that the run empties first, and its
 # wall time and peak memory, which the release schedule is computed from, in build/signoff/NAME.usage
 SIGNOFF_RUN = mkdir -p build/signoff && { $(SIGNOFF) signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
   --out build/signoff/$(1) > build/signoff/$(1).log 2>&1 & run=$$!; \
-  $(PYTHON) scripts/peak_memory.py $$run build/signoff/$(1).usage "$(1) -j $(SIGNOFF_JOBS)" & wait $$run; status=$$?; wait; }; \
+  $(PYTHON) scripts/peak_memory.py $$run build/signoff/$(1).usage "$(1)@$(SIGNOFF_JOBS)" & wait $$run; status=$$?; wait; }; \
   cat build/signoff/$(1).log build/signoff/$(1).usage; exit $$status
 signoff-closed: grade
 	$(call SIGNOFF_RUN,$(CONFIG))

@@ -44,6 +44,11 @@ sources() {
   local bad_rtl
   bad_rtl="rtl/mc_pkg.sv $(ls rtl/*.sv | grep -v -e mc_pkg.sv -e mc_output_fifo.sv | tr '\n' ' ') $out/bad_rtl/mc_output_fifo.sv"
   step_fails xcheck_bad_input make xcheck XCHECK_RTL="$bad_rtl"
+  # checks of the layout that have small cases of their own
+  step clock_spacing_cases make clock-spacing-cases
+  step metal_masks_cases make metal-masks-cases
+  step release_timeline make release-timeline
+  step release_timeline_bad_input make release-timeline-bad
 }
 
 floorplan_check() {
@@ -116,4 +121,4 @@ for status_file in "$out"/*.status; do
 done
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed in $(( ($(date +%s) - start) / 60 )) minutes"
-[ "$passed" -eq 35 ] && [ "$failed" -eq 0 ]
+[ "$passed" -eq 39 ] && [ "$failed" -eq 0 ]
