@@ -281,6 +281,49 @@ timing of the new paths) were found sound by the same reading.
      - the metal revision's netlist is the base's synthesized netlist with the change table applied by script, and make proves it equal to the patched RTL; the fresh synthesis of the patched RTL only finds the changed cones
      - the proof of each grade's metal netlist against the patched RTL (make and CI), and sign-off's equiv check of each metal configuration
 
+The plan's corrections for release 1.3 (timing view accuracy, clock spacing of
+the metal change's wiring, held masks, macro clock taps and the release run)
+were read against release 1.2's records, constraints, flow and configurations
+before any of them was made. The crossing entries of the holding spares, the
+port-buffer rule of the metal stage, the single 4 fF output load, the spare
+places, latency and Vt shares, static IR drop and store write hold at FF after
+a correct retarget were found sound by the same reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 20
+
+   * - row
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - DR-25
+     - clearing sign-off's frozen M1 item with an exception of the change's new nets leaves it open, because the new V1 landings are also on existing nets that the change extends (``rows_outstanding`` flops, ``pred_valid``, clock gate enables, tie nets); an exception of every changed net would also free their M6 and M7 wiring; the mask listing that stood in names the changed masks and fails on none
+     - serious
+     - the 'tool:' rows of both metal configurations stand with that reason; the mask comparison holds every layer below V1 and from V5 up, with pin and label datatypes, and fails if one differs
+     - ``make metal-masks`` on both grades' metal revisions, and ``make metal-masks-bad`` failing on copies with one M1 and one M6 rectangle added and on a cut GDS
+   * - DR-26
+     - a tap search by placement estimate with 25 ps of tolerance cannot hold a macro group within 10 ps: the estimate differed from extraction by 21 ps on a 79 um tap (R11) and 52 ps on the 230 um root tap of the 1.25 GHz stores (R13), and the register mean was measured once, before the taps loaded the tree
+     - serious
+     - each tap, delay stage and trunk size is chosen by arrival on a trial global route whose layer values are scaled to extraction; the register mean is measured again on each trial; the tolerance is 10 ps less the trial-to-extraction gap seen on the same tree (3 ps); the clock report fails a macro more than 10 ps from its target
+     - run R17: every macro within 3.6 ps of its target extracted in both grades; the four margins of each macro at SS and FF before and after (``runs/excerpts/macro_margins_R17.txt``); ``make clock-report-bad`` with the targets moved 15 ps
+   * - DR-27
+     - a 2 ps bar on the timing views fails release 1.2's views where the old comparison did not look (``cmd_ready`` 8.4 ps short at 1.125 GHz, ``ref_req_valid`` 2.9 ps at 1.25 GHz), and the old comparison would fail a correct view: its figures depended on the look-up point, and it took the larger edge at FF, where the early sense and the smaller edge apply
+     - serious
+     - traced in run R18: the old comparison looked the view up at the 4 fF external load without the output pin's own capacitance (18 to 23 ps on the steep ``HB1xp67`` port buffers), and the model writer derated the setup and hold arcs but left the delay and clock tree tables bare; the view generation now scales those tables by the constraints' early and late factors, and the new comparison times the flat design at each view's own index points, late at SS and early with the smaller edge at FF, for every constrained bit, and fails where a view is more than 2 ps optimistic
+     - ``make view-ports`` failing on release 1.2's eight views (352 arcs each) and passing on 1.3's, both grades, base and metal revision; ``make view-ports-bad`` failing on one bus bit moved 5 ps early
+   * - DR-28
+     - a five-hour release run does not fit a session: R16 took 4 h 21 min without the 1.125 GHz metal sign-off (about 55 min alone), two metal sign-offs side by side were killed for memory, and the corrections add trial routes and wider comparisons
+     - serious
+     - each sign-off, the build and each delivery's own checks record their wall time and peak memory; ``make signoff`` runs the steps of a schedule whose timeline ``make release-timeline`` computes from those figures, pairing runs only where peaks stay under 42 GiB and threads under 15, and fails if the run would end later than a session's seventh hour
+     - the measured figures in ``runs/release_usage.csv`` and the release run against its timeline
+   * - DR-29
+     - taking each leakage ECO's goal from the new closed run lets the delivered leakage rise: a new layout alone moved the 1.25 GHz closed figure from 0.9126 to 0.9231 mW (R11 to R13), and a delay stage on the clock is not swapped by the ECO
+     - moderate
+     - each ECO's goal is the lower of its grade's new closed figure and release 1.2's delivered figure (0.8535 and 0.9026 mW)
+     - sign-off's leakage goal in both leakage ECO configurations
+
 The BIO arithmetic (4x4 window, filtered border, ``vx`` and ``vy`` limited to
 ±32) is the specification's own shift-based form. It was not compared with
 the AVS3 reference decoder, and this stays open in the README.

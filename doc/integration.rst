@@ -215,54 +215,54 @@ Timing views
 The timing views are written from the constraints without their
 ``set_driving_cell`` lines. With a driving cell on the clock port, the
 view would count that cell's delay into every arc and show the top level
-more hold margin than the block has. Each view was written with only its
-own corner loaded, so the fast view carries fast delays: ``pred_valid``'s
-clock-to-output at the smallest slew and load is 518.5 ps in the 1.125 GHz
-grade's SS view, 377.5 ps at TT and 297.2 ps at FF (R13's delivered base).
-``make view-corners`` passed on both grades' bases and metal revisions from
-R13 and R14 (712 tables; the largest FF/TT ratio, 0.82 in the 1.125 GHz
-grade and 0.84 in the 1.25 GHz grade, is on the clock tree path).
+more hold margin than the block has. Each view is written with only its
+own corner loaded, so the fast view carries fast delays, and ``make
+view-corners`` checks that every delay table is smaller at FF than at TT
+and at TT than at SS.
 
-The views carry the derates on the input setup arcs but not the 27 ps setup
-uncertainty, and their clock-to-output arcs carry neither. For a few ports of
-each interface, each grade's SS view was compared with the same ports timed
-on its delivered layout under the project's constraints (``make
-liberty-ports``, run R15 on R13's bases and R14's metal revisions,
-``runs/excerpts/liberty_ports*.txt``):
+Each view carries the block's on-chip variation in every arc, as the
+block's own timing does: setup and hold arcs, clock-to-output and
+reset-gating delays and the clock tree paths are derated late by 1.05 and
+early by 0.95. The model writer derates only the setup and hold arcs, so
+the view generation scales the other tables by the constraints' own
+factors. The views include no clock uncertainty. The top level must
+therefore not derate the block again, and keeps its own derates and
+uncertainty for its own cells and wires:
 
-==========================  ================  ================  ===============================
-figure                      1.125 GHz view    1.25 GHz view     either view against timing
-                            against the       against the       without derates and
-                            layout            layout            uncertainty
-==========================  ================  ================  ===============================
-input setup, 11 ports       27 to 28 ps       27 ps shorter     9 to 41 ps longer (base),
-                            shorter (base),                     9 to 46 ps (metal)
-                            21 to 28 ps
-                            (metal)
-clock to output, 10 ports   15 to 52 ps       15 to 35 ps       within 3 ps, except
-                            shorter           shorter           ``ref_row_ready`` and
-                                                                ``pred_data[3]`` in the
-                                                                1.125 GHz grade: 21.3 and
-                                                                16.9 ps shorter (open)
-==========================  ================  ================  ===============================
+.. code-block:: tcl
 
-In R11 every clock-to-output arc was within 2.5 ps of the timing without
-derates. In R13's 1.125 GHz base and its metal revision the view gives
-``ref_row_ready`` and ``pred_data[3]`` 21.3 and 16.9 ps less than that timing.
-It is not an interpolation error: timed at the view's own load points with
-no clock slew (R15), the flat paths are 18 to 23 ps longer than the view's
-table entries. Both outputs leave through an ``HB1xp67`` delay cell that hold
-repair put in as the port buffer, behind a reset-gated ``NOR2``; the cause in
-the timing model has not been traced. Until it is, the top level should add 22 ps to
-the 1.125 GHz view's clock-to-output of those outputs; their setup slack at
-the block's budgets is 226.9 and 67.1 ps.
+   set_timing_derate -cell_delay -early 1.0 [get_lib_cells */banchory_mc]
+   set_timing_derate -cell_delay -late 1.0 [get_lib_cells */banchory_mc]
 
-The top level must apply its own uncertainty to the block's inputs and its
-own derates to the block's outputs, as it does for its own cells. The ports
-with the least margin at SS are ``pred_ready`` (setup slack on the delivered
-base: 66.8 ps against the 400 ps budget in the 1.125 GHz grade, 33.9 ps
-against 360 ps in the 1.25 GHz grade; 65.8 and 32.4 ps in the metal
-revisions) and ``pred_data`` (67.1 and 46.5 ps; 67.7 and 47.6 ps).
+Derated twice, every output would read about 5% late (30 ps at SS). The
+block must be timed with propagated clocks, since the clock tree paths of
+the views carry its insertion delay. The load axis of an output table is
+the total load on the port's net, the port's own pin capacitance included.
+
+``make view-ports`` times the routed block flat, under the conditions the
+view was made with, at each index point of each table of the SS and FF
+views (clock slew and output load set to that point), for every
+constrained bit, late at SS and early at FF. It fails where a view is more
+than 2 ps better than flat timing. In run R18 it passed on both grades'
+bases and metal revisions with at most 0.4 ps of difference, and it failed
+on release 1.2's eight views (352 arcs each, up to 44.8 ps at SS and
+22.4 ps at FF), whose delay tables carried no derates. The bits without
+arcs are the unconnected inputs ``apb_pwdata[31:2]`` and
+``ref_row_data[255:250]`` and the outputs ``pred_data[63:60]``, which a
+tie cell drives through a buffer. A view cannot hold the bound of the
+reset ports, which ignores clock latency: the views give ``mc_rst_n`` and
+``presetn`` plain setup arcs, and the top level applies that bound itself.
+
+Release 1.2's guide asked the top level to add 22 ps to two outputs of the
+1.125 GHz grade. That figure came from the old comparison, which looked the
+view up at the 4 fF external load without the output pin's own
+capacitance, and no margin is added to any arc of release 1.3's views.
+
+The ports with the least margin at SS are ``pred_ready`` (setup slack on the
+delivered base: 33.3 ps against the 400 ps budget in the 1.125 GHz grade,
+63.2 ps against 360 ps in the 1.25 GHz grade; 32.6 and 62.8 ps in the metal
+revisions) and ``pred_data`` (36.8 and 49.4 ps; 37.2 and 49.4 ps), from the
+worst-path records of run R18.
 
 Crossings and exceptions
 ------------------------

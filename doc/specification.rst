@@ -643,16 +643,45 @@ leakage ECO database and adds, moves and resizes no cell. The router moves
 neighbouring wires and clock trunks when it routes an ECO, so ``metal_route``
 routes only the changed nets (the new nets, nets that gain or lose a pin, the
 spares' tie nets and the moved ports' nets) in a scratch session from the
-patched DEF, in which every other net is held as special wiring, shape for
-shape. The changed nets are routed on M2 to M5, and their wiring is spliced
-into the patched DEF, which fails on any wire outside M2 to M5 and on any
-unrouted net. A net that gains a pin and already had wiring on M1 or M6 keeps
-it, and the new pin is joined by a branch. Every port keeps the buffer that
-the base put between it and the logic: a spare that reads an input port
-joins the net behind the port's buffer, and a spare that drives an output
-port drives that port's buffer (run R14). The finish stage then writes the
-revision's DEF, netlist, parasitics, constraints and GDS as for the base, and
-the views are written from it (``make DELIVERY=metal views``).
+patched DEF, and splices their wiring into the patched DEF. The splice fails
+on any wire outside M2 to M5, on any unrouted net, and on any other net whose
+wiring differs from the patched DEF. A net that gains a pin and already had
+wiring on M1 or M6 keeps it, and the new pin is joined by a branch. Every
+port keeps the buffer that the base put between it and the logic: a spare
+that reads an input port joins the net behind the port's buffer, and a spare
+that drives an output port drives that port's buffer (run R14). The finish
+stage then writes the revision's DEF, netlist, parasitics, constraints and
+GDS as for the base, and the views are written from it (``make
+DELIVERY=metal views``).
+
+Routing with the clock rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the scratch session every other net stays a regular net with its wiring
+fixed. Release 1.2 held them as special wiring instead: the global route
+then planned the new wire on M2 to M5 as now, but the detailed router lifted
+nearly every M2 and M3 guide segment to M4 and M5 (96% of the new wire, about
+1,000 vias a grade), and the clock nets lost their double-spacing rule, so a
+new M4 wire sat 0.024 um from ``pclk``'s root where the rule asks 0.048 um
+(one place at 1.125 GHz, two at 1.25 GHz). Held as fixed wiring, the clock
+nets keep their rule only in part, so each held clock shape on M2 to M5 is
+also an obstruction with the rule's spacing, except M2 over the clock net's
+own pins. A branch whose anchor pin carries the parent's V1 via ends on that
+via, which becomes the branch's own metal in the session: otherwise the via
+shuts in a narrow pin such as a clock gate's enable. In run R18 the new
+wiring follows its guides (63 to 65% of it on M4 and M5, as the global route
+plans), with about 810 vias a grade.
+
+``make clock-spacing`` measures every wire of the nets with the clock rule
+against other nets' wiring, special wiring, ports and cell pins at the
+rule's spacing per layer (0.036 um on M2 and M3, 0.048 um on M4 and M5,
+0.064 um on M6 and M7). Tapered wire within 0.1 um of the clock net's own
+pins, where the router steps down to the default spacing to reach the pin,
+is let off. The check runs on the delivered base and the metal revision of
+each grade and fails on any place closer than the rule, as it does on a
+copy with one wire of another net on the track beside a clock wire.
+Sign-off holds nets with a non-default rule to the LEF's spacing, so this
+check is the only one of the rule.
 
 Held layers
 ~~~~~~~~~~~
