@@ -244,7 +244,7 @@ view was made with, at each index point of each table of the SS and FF
 views (clock slew and output load set to that point), for every
 constrained bit, late at SS and early at FF. It fails where a view is more
 than 2 ps better than flat timing. In run R18 it passed on both grades'
-bases and metal revisions with at most 0.4 ps of difference, and it failed
+bases and metal revisions, no arc more than 0.05 ps optimistic, and it failed
 on release 1.2's eight views (352 arcs each, up to 44.8 ps at SS and
 22.4 ps at FF), whose delay tables carried no derates. The bits without
 arcs are the unconnected inputs ``apb_pwdata[31:2]`` and

@@ -52,8 +52,8 @@ fixed latency                  at most 60 cycles from ``pred_sched`` to     the 
 cells                          about 50,000 planned, at most 100,000 by     the same
                                the sign-off limit
 leakage recovery               an ECO on the closed database, no setup or   the same, on the grade's own
-                               hold miss, TT leakage below the closed       closed database
-                               design's
+                               hold miss, TT leakage at most the lower of   closed database, at most
+                               the closed design's and 0.8535 mW            0.9026 mW
 =============================  ===========================================  ===========================================
 
 Processing
@@ -426,8 +426,18 @@ and SLVT by itself and stays under the 35% SLVT limit, at most 11.6% in run
 R11); repair margins of 10 ps setup and 5 ps hold at the clock tree, 5 and
 5 ps at global route, and 0 and 5 ps in the routed timing ECO, which repairs
 only where setup misses or extracted hold is under 5 ps; the slew margins;
-the leakage ECO's rule (a swap to RVT stands if no slack falls below zero);
-placement density and the decoupling plan.
+the leakage ECO's rule; placement density and the decoupling plan.
+
+The leakage ECO swaps LVT and SLVT logic cells off the clock network to RVT
+in steps of falling slack (150, 100, 60 and 30 ps). A step's swaps stand if
+setup at SS keeps 10 ps (sign-off extracts the wires afresh), hold at SS and
+FF stays met, and every macro input keeps 50 ps of setup slack at SS, or its
+closed figure where that is less, so that the margins that set the macro
+clock targets hold. Where a step misses, swaps on the failing paths are taken
+back, and a step that still misses is tried again in halves, cells of more
+slack first, down to groups of 250 (run R18). Its leakage goal is the lower
+of the grade's closed figure and release 1.2's delivered figure (0.8535 mW
+at 1.125 GHz, 0.9026 mW at 1.25 GHz).
 
 Floorplan
 ---------
