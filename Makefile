@@ -3,6 +3,8 @@
 TOP := banchory_mc
 THREADS ?= 8
 PYTHON ?= python3
+# python with the klayout module, for the GDS scripts
+PYTHON_EXE ?= $(PYTHON)
 PLACE_DENSITY ?= 0.62
 SDC ?= constraints/banchory_mc.sdc
 
@@ -460,7 +462,7 @@ ci:
 # 42 GiB, its threads the 15 cores, or the run would end later than a session's seventh hour; make
 # signoff stops there. A failing job does not stop the others, and the last step lists each sign-off's
 # verdict and each own check's status and fails unless all pass. SIGNOFF_FLAGS=--release for a release.
-RELEASE_STEPS := build@14 \
+RELEASE_STEPS := build@6 \
   $(TOP)@7+$(TOP)_1250@7 \
   $(TOP)_eco@7+own-1125-eco@4 \
   $(TOP)_1250_eco@7+own-1250-eco@4 \
