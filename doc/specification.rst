@@ -719,8 +719,8 @@ one with a rectangle added on M6 (both in the keep-out), and one cut short at
 1 MB.
 
 Sign-off's layer comparison counts a via with each layer it joins, so the M1
-landing of every new V1 via counts as an M1 change (85 in either grade's
-metal revision), although the landing lies inside the pin and the M1 mask is
+landing of every new V1 via counts as an M1 change (79 at 1.125 GHz and 85
+at 1.25 GHz in run R18), although the landing lies inside the pin and the M1 mask is
 unchanged. The landings are on nets that the change extends (the
 ``rows_outstanding`` flops, ``pred_valid``, the clock gate enables, the tie
 nets) as well as on new nets. An exception of the new nets therefore cannot

@@ -241,6 +241,28 @@ this table.
      - 0 router, 0 deck beyond the stock markers
      - as R13
      - ``R16_release_1_2.rst``
+   * - R17
+     - both
+     - 44d9cc2
+     - GDS, whole sign-off of both closed designs; macro taps chosen on a trial route (three builds)
+     - +21.2 / +21.4 ps (sign-off +28.6 / +27.8 ps)
+     - 0
+     - +6.0 / +7.2 ps (sign-off +5.9 / +7.1 ps)
+     - 0
+     - 0 router, 0 deck beyond the stock markers
+     - 12,377 / 12,568 um2, 60.4% / 61.0%
+     - ``R17_macro_taps.rst``
+   * - R18
+     - both
+     - 18cf810 to c1108eb
+     - R17's bases with the leakage ECO in halved steps and a macro floor, views with derated delay tables, metal revision 1 routed with the clock rule kept; whole sign-off of the leakage ECOs and metal revisions
+     - ECO: sign-off +13.9 / +11.8 ps; metal +13.9 (first layout) / +11.8 ps
+     - 0
+     - ECO: sign-off +5.9 / +6.8 ps; metal +5.8 (first layout) / +6.8 ps
+     - 0
+     - 0 router, 0 deck beyond the stock markers
+     - as R17 (Vt swaps only)
+     - ``R18_views_spacing.rst``
 
 Synthesis of the array at four and five lanes, which set ``LANES``, is
 recorded in ``lane_count.rst``.
