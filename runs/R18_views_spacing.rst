@@ -161,12 +161,12 @@ in R17.
 Sign-off
 --------
 
-Whole runs at seven jobs, each beside one own-check run at four threads
+Whole runs at seven jobs, each beside own-check runs or CI at four threads
 (development runs, without the release bars; excerpts in
 ``excerpts/signoff_R18_*.txt``):
 
 ============================  ============  ======  ========  =======  ========  ==========  =======  ==================
-configuration                 verdict       passed  setup SS  hold     power TT  leakage TT  IR drop  time, memory      
+configuration                 verdict       passed  setup SS  hold     power TT  leakage TT  IR drop  time, memory
 ============================  ============  ======  ========  =======  ========  ==========  =======  ==================
 ``banchory_mc_eco``           SIGNOFF PASS  31      +13.9 ps  +5.9 ps  66.62 mW  0.8462 mW   1.45%    37.2 min, 24.4 GiB
 ``banchory_mc_1250_eco``      SIGNOFF PASS  31      +11.8 ps  +6.8 ps  75.28 mW  0.8758 mW   1.65%    29.9 min, 23.9 GiB
@@ -193,8 +193,9 @@ Release schedule
 ----------------
 
 Each job's wall time and peak memory (resident, summed over its processes,
-sampled every 2 s) were recorded as it ran, beside the runs that the table
-above names; the build's beside two sign-off runs. ``runs/release_usage.csv``
+sampled every 2 s) were recorded as it ran: the sign-offs above beside
+own-check runs or CI, the build beside a sign-off and an own-check run, and the
+closed designs in R17, each beside another sign-off. ``runs/release_usage.csv``
 holds them, and ``make release-timeline`` computes the release run from them:
 
 ::
@@ -209,7 +210,7 @@ holds them, and ``make release-timeline`` computes the release run from them:
   end 3:49 after the session starts, bar 7:00
   release_timeline: PASS
 
-Two leakage ECOs side by side would peak at about 50 GiB, over the bar of
+Two leakage ECOs side by side would peak at 48.3 GiB, over the bar of
 42 GiB (48 GiB less a margin of 6), and are not paired
 (``make release-timeline-bad`` shows that step failing). The schedule leaves
 cores idle beside each leakage ECO and metal revision rather than run two
