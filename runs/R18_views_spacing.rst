@@ -171,12 +171,16 @@ configuration                 verdict       passed  setup SS  hold     power TT 
 ``banchory_mc_eco``           SIGNOFF PASS  31      +13.9 ps  +5.9 ps  66.62 mW  0.8462 mW   1.45%    37.2 min, 24.4 GiB
 ``banchory_mc_1250_eco``      SIGNOFF PASS  31      +11.8 ps  +6.8 ps  75.28 mW  0.8758 mW   1.65%    29.9 min, 23.9 GiB
 ``banchory_mc_metal``, first  SIGNOFF OPEN  30      +13.9 ps  +5.8 ps  66.63 mW  0.8462 mW   1.45%    41.9 min, 23.5 GiB
+``banchory_mc_metal``         SIGNOFF OPEN  30      +13.9 ps  +5.8 ps  66.63 mW  0.8462 mW   1.45%    36.3 min, 24.0 GiB
 ``banchory_mc_1250_metal``    SIGNOFF OPEN  30      +11.8 ps  +6.8 ps  75.28 mW  0.8758 mW   1.65%    41.4 min, 24.2 GiB
 ============================  ============  ======  ========  =======  ========  ==========  =======  ==================
 
 The first 1.125 GHz metal layout was made on the ECO before its macro
-floor; the delivered one differs from it only by the ECO's swaps on the
-macro input paths and was not signed off again in R18. Each metal
+floor. The delivered one, which differs from it only by the ECO's swaps on
+the macro input paths, was signed off at the end of R18 on a quiet machine:
+SIGNOFF OPEN, 30 passed, open only on the frozen item, with the same
+figures (+13.9 ps setup, +5.8 ps hold, 0.8462 mW leakage; 36.3 minutes,
+24.0 GiB). Each metal
 configuration is open on the frozen M1 'tool:' item alone (79 landings at
 1.125 GHz, 85 at 1.25 GHz), tried again with sign-off 1.6d.
 
@@ -194,7 +198,7 @@ Release schedule
 
 Each job's wall time and peak memory (resident, summed over its processes,
 sampled every 2 s) were recorded as it ran: the sign-offs above beside
-own-check runs or CI, the build beside a sign-off and an own-check run, and the
+own-check runs or CI (the delivered 1.125 GHz metal revision alone), the build beside a sign-off and an own-check run, and the
 closed designs in R17, each beside another sign-off. ``runs/release_usage.csv``
 holds them, and ``make release-timeline`` computes the release run from them:
 
@@ -205,10 +209,15 @@ holds them, and ``make release-timeline`` computes the release run from them:
   2       0:24   1:19      40.3       14  banchory_mc (45 min, 19.8 GiB, R17), banchory_mc_1250 (55 min, 20.5 GiB, R17)
   3       1:19   1:56      34.5       11  banchory_mc_eco (37 min, 24.4 GiB, R18), own-1125-eco (17 min, 10.1 GiB, R18)
   4       1:56   2:26      34.2       11  banchory_mc_1250_eco (30 min, 23.9 GiB, R18), own-1250-eco (16 min, 10.3 GiB, R18)
-  5       2:26   3:08      33.6       11  banchory_mc_metal (42 min, 23.5 GiB, R18), own-1125-metal (18 min, 10.1 GiB, R18)
-  6       3:08   3:49      34.4       11  banchory_mc_1250_metal (41 min, 24.2 GiB, R18), own-1250-metal (20 min, 10.2 GiB, R18)
-  end 3:49 after the session starts, bar 7:00
+  5       2:26   3:02      34.1       11  banchory_mc_metal (36 min, 24.0 GiB, R18), own-1125-metal (18 min, 10.1 GiB, R18)
+  6       3:02   3:44      34.4       11  banchory_mc_1250_metal (41 min, 24.2 GiB, R18), own-1250-metal (20 min, 10.2 GiB, R18)
+  end 3:44 after the session starts, bar 7:00
   release_timeline: PASS
+
+``make signoff`` with ``RELEASE_STEPS`` cut to one step (the 1.125 GHz
+base's own checks) and its verdict list cut to match ran the timeline, the
+step and the verdicts through to a pass (15.2 minutes, 10.1 GiB); the whole
+schedule has not run yet.
 
 Two leakage ECOs side by side would peak at 48.3 GiB, over the bar of
 42 GiB (48 GiB less a margin of 6), and are not paired
@@ -219,8 +228,7 @@ sign-offs at once.
 Not run
 -------
 
-The 1.125 GHz delivered metal revision's whole sign-off was not run on its
-final layout in R18; the release run makes it. The TT views and the shift
+The TT views and the shift
 mode's constraints were not compared with flat timing. The closed designs
 were not signed off again: they come from the same flow and settings as
 R17's build 3, with the same taps and trunks, cell counts and flow slack

@@ -256,9 +256,9 @@ this table.
      - both
      - 18cf810 to c1108eb
      - R17's bases with the leakage ECO in halved steps and a macro floor, views with derated delay tables, metal revision 1 routed with the clock rule kept; whole sign-off of the leakage ECOs and metal revisions
-     - ECO: sign-off +13.9 / +11.8 ps; metal +13.9 (first layout) / +11.8 ps
+     - ECO: sign-off +13.9 / +11.8 ps; metal +13.9 / +11.8 ps
      - 0
-     - ECO: sign-off +5.9 / +6.8 ps; metal +5.8 (first layout) / +6.8 ps
+     - ECO: sign-off +5.9 / +6.8 ps; metal +5.8 / +6.8 ps
      - 0
      - 0 router, 0 deck beyond the stock markers
      - as R17 (Vt swaps only)
