@@ -146,16 +146,14 @@
  );
  
    logic apb_alive;
-@@ -134,4 +137,14 @@
-     end
+@@ -131,4 +134,12 @@
+     status_hold <= {busy, errors, ignored, pieces};
    end
  
-+  // stall levels, loaded with status_hold through an enable on the ungated clock, because the metal
-+  // revision builds them from spare flops on the clock root
++  // stall levels, loaded with status_hold and like it without a reset, through an enable on the ungated
++  // clock, because the metal revision builds them from spare flops on the clock root
 +  always_ff @(posedge clk) begin
-+    if (!rst_n) begin
-+      wait_hold <= 2'd0;
-+    end else if (status_load) begin
++    if (status_load) begin
 +      wait_hold <= {output_wait, rows_wait};
 +    end
 +  end

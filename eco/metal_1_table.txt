@@ -71,17 +71,15 @@ spare_66_nor0 A net pred_valid_last_inverse
 spare_66_nor0 B net beat_credit_level
 spare_66_nor0 Y net output_wait
 
-# holding bits on mc_clk, loaded with status_hold
-# the hold gate's enable (status_load or reset) selects on the ungated clock, and while it is high the
-# D input of status_req equals rst_n, because status_load needs status_ack_sync low, so that D input
-# clears the loaded value with no path from scan_mode
+# holding bits on mc_clk, loaded with status_hold and like it without a reset
+# the hold gate's enable (status_load) selects on the ungated clock
 # the multiplexer is the AOI22, so that the flop's QN feeds back with no inverter
 function spare_39_inv0 INVx2 holding bits keep their value, shared with spare_38
 spare_39_inv0 A pin u_registers.u_bridge.u_hold_gate.u_icg/ENA
 spare_39_inv0 Y net hold_keep
 
-function spare_39_nand0 NAND2x1 inverse of the rows_wait value to load, cleared in reset
-spare_39_nand0 A pin u_registers.u_bridge.status_req$_DFFE_PP_/D
+function spare_39_nand0 NAND2x1 inverse of the rows_wait value to load, an inverter with both inputs on it
+spare_39_nand0 A net rows_wait
 spare_39_nand0 B net rows_wait
 spare_39_nand0 Y net rows_wait_load_inverse
 
@@ -96,8 +94,8 @@ function spare_39_flop0 SDFHx1 u_registers.u_bridge.wait_hold[0] (rows_wait) on 
 spare_39_flop0 D net rows_wait_hold_next
 spare_39_flop0 QN net rows_wait_hold_inverse
 
-function spare_38_nand0 NAND2x1 inverse of the output_wait value to load, cleared in reset
-spare_38_nand0 A pin u_registers.u_bridge.status_req$_DFFE_PP_/D
+function spare_38_nand0 NAND2x1 inverse of the output_wait value to load, an inverter with both inputs on it
+spare_38_nand0 A net output_wait
 spare_38_nand0 B net output_wait
 spare_38_nand0 Y net output_wait_load_inverse
 

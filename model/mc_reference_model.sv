@@ -168,6 +168,13 @@ package mc_reference_model;
     endcase
   endfunction
 
+  // AVS3's vector rounding, symmetric about zero
+  function automatic longint round_shift(input longint value, input int shift);
+    longint half;
+    half = longint'(1) <<< (shift - 1);
+    return value >= 0 ? (value + half) >>> shift : -((-value + half) >>> shift);
+  endfunction
+
   function automatic longint clip3(input longint low, input longint high, input longint value);
     if (value < low) return low;
     if (value > high) return high;
@@ -232,6 +239,10 @@ package mc_reference_model;
                                   input int border, output int prediction [18][18]);
     int horizontal [25][18];
     int sum;
+    bit vertical_fraction;
+
+    // AVS3 rounds the first stage only where a vertical stage follows
+    vertical_fraction = border != 0 ? (frac_y >> 2) != 0 : frac_y != 0;
 
     for (int j = 0; j < height + 7 + 2 * border; j++) begin
       for (int c = 0; c < width + 2 * border; c++) begin
@@ -239,7 +250,7 @@ package mc_reference_model;
         for (int t = 0; t < 8; t++) begin
           sum += tap(border != 0, frac_x, t) * sample(list, ref_idx, x0 + c + t, y0 + j);
         end
-        horizontal[j][c] = sum >>> 2;
+        horizontal[j][c] = (sum + (vertical_fraction ? 2 : 0)) >>> 2;
       end
     end
 
@@ -360,6 +371,8 @@ package mc_reference_model;
     int piece_x;
     int piece_y;
     int sub_x;
+    int position_x;
+    int position_y;
     int sub_y;
     int mv [2][4][2];
     int x0 [2][4];
@@ -444,10 +457,24 @@ package mc_reference_model;
               dvx = longint'(vector(command, list, 2, 0) - vector(command, list, 0, 0)) <<< (7 - (command.log2h_m3 + 3));
               dvy = longint'(vector(command, list, 2, 1) - vector(command, list, 0, 1)) <<< (7 - (command.log2h_m3 + 3));
             end
+            // the corner subblocks take the control points, the others their centre
+            if (sub_x == 0 && sub_y == 0) begin
+              position_x = 0;
+              position_y = 0;
+            end else if (sub_x + 8 == block_width && sub_y == 0) begin
+              position_x = block_width;
+              position_y = 0;
+            end else if (command.affine == 2'd2 && sub_x == 0 && sub_y + 8 == block_height) begin
+              position_x = 0;
+              position_y = block_height;
+            end else begin
+              position_x = sub_x + 4;
+              position_y = sub_y + 4;
+            end
             mv[list][k][0] = int'(clip3(-131072, 131071,
-              ((longint'(vector(command, list, 0, 0)) <<< 7) + dhx * (sub_x + 4) + dvx * (sub_y + 4) + 64) >>> 7));
+              round_shift((longint'(vector(command, list, 0, 0)) <<< 7) + dhx * position_x + dvx * position_y, 7)));
             mv[list][k][1] = int'(clip3(-131072, 131071,
-              ((longint'(vector(command, list, 0, 1)) <<< 7) + dhy * (sub_x + 4) + dvy * (sub_y + 4) + 64) >>> 7));
+              round_shift((longint'(vector(command, list, 0, 1)) <<< 7) + dhy * position_x + dvy * position_y, 7)));
           end else begin
             mv[list][k][0] = vector(command, list, 0, 0);
             mv[list][k][1] = vector(command, list, 0, 1);

@@ -53,8 +53,20 @@ module mc_affine_motion
   logic               six_1;
   logic signed [MV_BITS-1:0] base_x_1;
   logic signed [MV_BITS-1:0] base_y_1;
-  logic [6:0]         centre_x_1;
-  logic [6:0]         centre_y_1;
+  logic [7:0]         centre_x_1;
+  logic [7:0]         centre_y_1;
+  logic [7:0]         block_width;
+  logic [7:0]         block_height;
+  logic               top_left;
+  logic               top_right;
+  logic               bottom_left;
+
+  // the corner subblocks take the control points themselves, as AVS3 does
+  assign block_width  = 8'd8 << log2w;
+  assign block_height = 8'd8 << log2h;
+  assign top_left     = sub_x == 7'd0 && sub_y == 7'd0;
+  assign top_right    = {1'b0, sub_x} == block_width - 8'd8 && sub_y == 7'd0;
+  assign bottom_left  = six_param && sub_x == 7'd0 && {1'b0, sub_y} == block_height - 8'd8;
 
   // size codes 1 to 4 give shifts 7 - w = 3 to 0
   always_ff @(posedge gated_clk) begin
@@ -68,8 +80,19 @@ module mc_affine_motion
       six_1 <= six_param;
       base_x_1 <= v0x;
       base_y_1 <= v0y;
-      centre_x_1 <= sub_x + 7'd4;
-      centre_y_1 <= sub_y + 7'd4;
+      if (top_left) begin
+        centre_x_1 <= 8'd0;
+        centre_y_1 <= 8'd0;
+      end else if (top_right) begin
+        centre_x_1 <= block_width;
+        centre_y_1 <= 8'd0;
+      end else if (bottom_left) begin
+        centre_x_1 <= 8'd0;
+        centre_y_1 <= block_height;
+      end else begin
+        centre_x_1 <= {1'b0, sub_x} + 8'd4;
+        centre_y_1 <= {1'b0, sub_y} + 8'd4;
+      end
     end
   end
 
@@ -82,8 +105,8 @@ module mc_affine_motion
   logic signed [21:0] scaled_hy;
   logic signed [MV_BITS-1:0] base_x_2;
   logic signed [MV_BITS-1:0] base_y_2;
-  logic [6:0]         centre_x_2;
-  logic [6:0]         centre_y_2;
+  logic [7:0]         centre_x_2;
+  logic [7:0]         centre_y_2;
 
   assign scaled_hx = 22'(diff_hx) <<< shift_w;
   assign scaled_hy = 22'(diff_hy) <<< shift_w;
@@ -125,23 +148,23 @@ module mc_affine_motion
     end
   end
 
-  // sums with rounding
+  // sums
   logic signed [31:0] sum_x;
   logic signed [31:0] sum_y;
 
   always_ff @(posedge gated_clk) begin
     if (stage_valid[2]) begin
-      sum_x <= (32'(base_x_3) <<< 7) + 32'(product_hx) + 32'(product_vx) + 32'sd64;
-      sum_y <= (32'(base_y_3) <<< 7) + 32'(product_hy) + 32'(product_vy) + 32'sd64;
+      sum_x <= (32'(base_x_3) <<< 7) + 32'(product_hx) + 32'(product_vx);
+      sum_y <= (32'(base_y_3) <<< 7) + 32'(product_hy) + 32'(product_vy);
     end
   end
 
-  // shift and clip
+  // rounding symmetric about zero: a negative sum adds 63, so its halves round away from zero too
   logic signed [24:0] shifted_x;
   logic signed [24:0] shifted_y;
 
-  assign shifted_x = 25'(sum_x >>> 7);
-  assign shifted_y = 25'(sum_y >>> 7);
+  assign shifted_x = 25'((sum_x + (sum_x[31] ? 32'sd63 : 32'sd64)) >>> 7);
+  assign shifted_y = 25'((sum_y + (sum_y[31] ? 32'sd63 : 32'sd64)) >>> 7);
 
   always_ff @(posedge gated_clk) begin
     if (stage_valid[3]) begin

@@ -110,11 +110,17 @@ module mc_filter_lane
     end
   end
 
+  // the first stage rounds only ahead of a fractional vertical phase, as AVS3 does, because a 1-D
+  // position reaches the sample in one rounding that the later shifts match by truncation
+  logic signed [HORIZONTAL_SUM_BITS-1:0] rounded_sum;
+
+  assign rounded_sum = horizontal_sum + (fractional_phase(vertical_phase_2) ? HORIZONTAL_SUM_BITS'(2) : '0);
+
   always_ff @(posedge column_clk) begin
     for (int t = 0; t < 7; t++) begin
       column[t] <= column[t+1];
     end
-    column[7] <= horizontal_sum[HOR_BITS+1:2];
+    column[7] <= rounded_sum[HOR_BITS+1:2];
   end
 
   // vertical sum

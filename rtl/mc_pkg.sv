@@ -44,6 +44,11 @@ package mc_pkg;
     logic              pass_last;
   } row_info_t;
 
+  // a select whose phase is not the integer position
+  function automatic logic fractional_phase(input logic [4:0] select);
+    return select[4] ? |select[3:2] : |select[3:0];
+  endfunction
+
   // AVS3 luma filters: select bit 4 picks the quarter-sample table of translational blocks,
   // whose phase is the top two bits of the 1/16 fraction
   function automatic logic signed [7:0] filter_tap(input logic [4:0] select, input int unsigned tap);

@@ -121,17 +121,14 @@ module mc_register_bridge (
 
   mc_clock_gate u_hold_gate (
     .clk         (clk),
-    .enable      (status_load | !rst_n),
+    .enable      (status_load),
     .test_enable (scan_en),
     .gated_clk   (hold_clk)
   );
 
+  // no reset: the pclk side may still be capturing when mc_rst_n falls, so the copy changes only at a load
   always_ff @(posedge hold_clk) begin
-    if (!rst_n) begin
-      status_hold <= 97'd0;
-    end else begin
-      status_hold <= {busy, errors, ignored, pieces};
-    end
+    status_hold <= {busy, errors, ignored, pieces};
   end
 
 endmodule

@@ -168,7 +168,7 @@ module mc_registers (
   logic        error;
   logic [31:0] read_data;
 
-  // an access whose setup phase fell in the last reset cycles gets one wait state
+  // an access that starts in the first two pclk cycles after presetn is released gets up to two wait states
   assign respond = apb_psel & !(apb_penable & apb_pready);
 
   always_comb begin
