@@ -103,8 +103,26 @@ if {![dict size $changed]} {
 # A net with a branch is held as special wiring, shape for shape. The branch ends on a block
 # pin over the M2 of the net's V1 via on the anchor pin, and that via is held as the branch's
 # own metal: ending on the cell pin instead, the branch needed a second V1 there, which the
-# narrow ENA pin of an ICG either refused (DRT-0073) or took with an M1 overhang. The markers
-# left between branch and net in this session are between parts of one net after the splice.
+# narrow ENA pin of an ICG either refused (DRT-0073) or took with an M1 overhang. The net's M2
+# that touches the via, and the vias from that M2 to M3, go to the branch and its pin as well,
+# since the net's own M2 over the pin left the router no access point (DRT-0073 again). The
+# markers left between branch and net in this session are between parts of one net after the
+# splice, which takes only the branch's new wiring.
+proc boxes_touch {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  expr {$ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1}
+}
+proc via_m2_boxes {via x y} {
+  set boxes {}
+  foreach via_box [$via getBoxes] {
+    if {[[$via_box getTechLayer] getName] eq "M2"} {
+      lappend boxes [list [expr {$x + [$via_box xMin]}] [expr {$y + [$via_box yMin]}] \
+        [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}]]
+    }
+  }
+  return $boxes
+}
 set shape [odb::dbShape]
 set walker [odb::dbWireShapeItr]
 set anchor_terms {}
@@ -115,6 +133,10 @@ dict for {name net} $branch_parents {
   set special_wire [odb::dbSWire_create $net ROUTED]
   lassign [dict get $branch_anchors $name] branch anchor_box
   set anchor_wire [odb::dbSWire_create $branch ROUTED]
+  set anchor [list [$anchor_box xMin] [$anchor_box yMin] [$anchor_box xMax] [$anchor_box yMax]]
+
+  # the net's shapes: vias with their M2 boxes, and wires
+  set shapes {}
   $walker begin $wire
   while {[$walker next $shape]} {
     if {[$shape isVia]} {
@@ -123,36 +145,80 @@ dict for {name net} $branch_parents {
         set via [$shape getVia]
       }
       lassign [$shape getViaXY] x y
-      set owner $special_wire
-      if {[[$via getBottomLayer] getName] eq "M1" && $x >= [$anchor_box xMin] && $x <= [$anchor_box xMax]
-          && $y >= [$anchor_box yMin] && $y <= [$anchor_box yMax]} {
-        set owner $anchor_wire
-        set bterm [$block findBTerm [$branch getName]_anchor]
-        if {$bterm eq "NULL"} {
-          set bterm [odb::dbBTerm_create $branch [$branch getName]_anchor]
-          $bterm setIoType INPUT
-          lappend anchor_terms $bterm
-        }
-        set bpin [odb::dbBPin_create $bterm]
-        foreach via_box [$via getBoxes] {
-          if {[[$via_box getTechLayer] getName] eq "M2"} {
-            odb::dbBox_create $bpin [$via_box getTechLayer] [expr {$x + [$via_box xMin]}] [expr {$y + [$via_box yMin]}] \
-              [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}]
-          }
-        }
-        $bpin setPlacementStatus FIRM
-        puts "metal_route: [$branch getName] ends on the V1 via of $name at $x $y"
-      }
-      odb::dbSBox_create $owner $via $x $y NONE
+      lappend shapes [list via $via $x $y [[$via getBottomLayer] getName] [via_m2_boxes $via $x $y]]
     } else {
       set box [$shape getBox]
-      odb::dbSBox_create $special_wire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+      lappend shapes [list wire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
-  odb::dbWire_destroy $wire
-  if {[$block findBTerm [$branch getName]_anchor] eq "NULL"} {
+
+  # the V1 via on the anchor pin, then the M2 and the M2 to M3 vias joined to it
+  set owned [dict create]
+  set pin_boxes {}
+  set index 0
+  foreach entry $shapes {
+    lassign $entry kind via x y bottom m2_boxes
+    if {$kind eq "via" && $bottom eq "M1" && [boxes_touch [list $x $y $x $y] $anchor]} {
+      dict set owned $index 1
+      lappend pin_boxes {*}$m2_boxes
+    }
+    incr index
+  }
+  if {![llength $pin_boxes]} {
     error "metal_route: $name has no V1 via on the anchor of [$branch getName]"
   }
+  set grown 1
+  while {$grown} {
+    set grown 0
+    set index 0
+    foreach entry $shapes {
+      if {![dict exists $owned $index]} {
+        set boxes {}
+        if {[lindex $entry 0] eq "wire" && [[lindex $entry 1] getName] eq "M2"} {
+          set boxes [list [lrange $entry 2 5]]
+        } elseif {[lindex $entry 0] eq "via" && [lindex $entry 4] eq "M2"} {
+          set boxes [lindex $entry 5]
+        }
+        foreach box $boxes {
+          foreach pin_box $pin_boxes {
+            if {[boxes_touch $box $pin_box]} {
+              dict set owned $index 1
+              set grown 1
+              break
+            }
+          }
+          if {[dict exists $owned $index]} break
+        }
+        if {[dict exists $owned $index]} {
+          lappend pin_boxes {*}$boxes
+        }
+      }
+      incr index
+    }
+  }
+
+  set m2 [[ord::get_db_tech] findLayer M2]
+  set bterm [odb::dbBTerm_create $branch [$branch getName]_anchor]
+  $bterm setIoType INPUT
+  lappend anchor_terms $bterm
+  set bpin [odb::dbBPin_create $bterm]
+  foreach box $pin_boxes {
+    odb::dbBox_create $bpin $m2 {*}$box
+  }
+  $bpin setPlacementStatus FIRM
+  puts "metal_route: [$branch getName] ends on the V1 via of $name and [expr {[dict size $owned] - 1}] more shapes on M2"
+
+  set index 0
+  foreach entry $shapes {
+    set owner [expr {[dict exists $owned $index] ? $anchor_wire : $special_wire}]
+    if {[lindex $entry 0] eq "via"} {
+      odb::dbSBox_create $owner [lindex $entry 1] [lindex $entry 2] [lindex $entry 3] NONE
+    } else {
+      odb::dbSBox_create $owner {*}[lrange $entry 1 5] NONE
+    }
+    incr index
+  }
+  odb::dbWire_destroy $wire
 }
 
 # every other net held as fixed wiring; the splice fails if the router changed one all the same
