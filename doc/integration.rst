@@ -172,7 +172,9 @@ Clocks and port budgets
 -----------------------
 
 ``mc_clk`` (888.8 ps in the 1.125 GHz grade, 800 ps in the 1.25 GHz grade)
-and ``pclk`` (5 ns) are asynchronous. Port budgets
+and ``pclk`` (5 ns) are asynchronous. Both must run at these frequencies
+while the unit is in use, because the reset replay and ``CTRL`` changes
+depend on them (BANCHORY-MC interface, Clocks). Port budgets
 count from the mean arrival of each clock at the block's registers, so the
 top level balances its own registers to that arrival. The timing views
 include the block's insertion delay, and the constraints files give the
@@ -286,12 +288,12 @@ Resets
 Assert ``mc_rst_n`` together with the reset of the command source, the
 reference cache and reconstruction. The interface document's Resets section
 gives the outcome of each reset alone. Hold each reset low for at least two
-cycles of its own clock. The logic takes it through a two-stage synchronizer
-on both edges, and only the valid and ready outputs follow the pin at once.
-A shorter ``mc_rst_n`` pulse still resets the ``mc_clk`` domain and ends in a
-``CTRL`` replay (the bench drives a 2 ns pulse), but two cycles is the
-guaranteed width. After either reset, ``cmd_ready`` rises once the ``CTRL``
-replay has arrived, within 64 ``mc_clk`` cycles of the later release.
+cycles of its own clock. A shorter pulse is not allowed and may be missed,
+because a pulse that spans no rising edge of the clock is not seen at all.
+The logic takes each reset through a two-stage synchronizer on both edges,
+and only the valid and ready outputs follow the pin at once. After either
+reset, ``cmd_ready`` rises once the ``CTRL`` replay has arrived, within 64
+``mc_clk`` cycles of the later release.
 
 Latency and throughput
 ----------------------

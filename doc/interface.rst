@@ -13,7 +13,9 @@ Ports
 Every valid/ready port transfers a word in each cycle in which both valid and
 ready are high at the rising edge of its clock. Every output is driven from a
 flop. Valid and ready outputs pass only through the gate that forces them low
-while their domain is in reset.
+while their domain is in reset. Outside a reset, a valid output stays high
+with its word unchanged until the word is taken. An input's valid may fall
+before its word is taken.
 
 =================  ====  =====  ======================================================
 port               dir   bits   function
@@ -49,6 +51,15 @@ port               dir   bits   function
 ``scan_out``       out   8      scan chain outputs
 =================  ====  =====  ======================================================
 
+Clocks
+------
+
+``mc_clk`` and ``pclk`` are asynchronous. Both run at their functional
+frequencies while the unit is in use, and the bound on the ``CTRL`` replay
+(Resets) and the 16-cycle wait after a ``CTRL`` change (Registers) hold only
+then. A stopped ``pclk`` delays the replay after ``mc_rst_n``, and a stopped
+``mc_clk`` delays a ``CTRL`` change.
+
 Commands
 --------
 
@@ -64,6 +75,7 @@ bits        name   meaning
 ``1:0``     kind   0
 ``14:2``    ctu_x  horizontal position of the CTU in samples (0 to 8191)
 ``27:15``   ctu_y  vertical position of the CTU in samples (0 to 8191)
+``127:28``         ignored
 ==========  =====  ====================================================
 
 Block command (kind 1), first beat:
@@ -96,13 +108,15 @@ point 2 the bottom-left. A translational block uses point 0 only.
 
 A block command is dropped, and ``CMD_ERRORS`` counts it, when ``dir`` is 0,
 ``affine`` is 3, a size code is above 4, an affine block is narrower or lower
-than 16 samples, or the kind is 2 or 3. A dropped command still takes two beats.
+than 16 samples, or the kind is 2 or 3. A dropped command still takes two
+beats, and its selects are not counted in ``IGNORED``.
 The CTU position applies to every block command that follows it, until the
 next header. After reset the CTU position is (0, 0).
 
 Outside a reset, ``cmd_ready`` is high in the cycle after a first beat is
-accepted and low in the two cycles after a second beat, so a CTU header or a
-dropped command offered without gaps takes four cycles. After a block command,
+accepted, and then in every other cycle until the second beat is accepted. It
+is low in the two cycles after a second beat, so a CTU header or a dropped
+command offered without gaps takes four cycles. After a block command,
 ``cmd_ready`` rises in the cycle after ``ref_req_valid`` rises with that
 block's last window request.
 
@@ -118,8 +132,9 @@ A translational piece is its own subblock.
 Window requests
 ---------------
 
-For each piece the unit requests one window per list and subblock, list 0
-before list 1, subblocks in order. Each request is one 64-bit word:
+For each piece the unit requests one window per list and subblock. A
+bi-predicted piece requests the list-0 windows of all its subblocks in order,
+then the list-1 windows in the same order. Each request is one 64-bit word:
 
 ==========  ========  ============================================================
 bits        name      meaning
@@ -136,8 +151,9 @@ bits        name      meaning
 For a translational piece of ``w`` by ``h`` samples at ``(px, py)`` with the
 list's vector ``(mvx, mvy)``, the request has ``x = px + (mvx >> 4) - 4``,
 ``y = py + (mvy >> 4) - 4``, ``rows = h + 9`` and ``width = w + 9``. For an
-affine subblock at ``(sx, sy)`` with its own vector, ``x = sx + (mvx >> 4) - 3``,
-``y = sy + (mvy >> 4) - 3`` and ``rows = width = 15``.
+affine subblock at ``(sx, sy)`` inside the block, with its own vector,
+``x = X + sx + (mvx >> 4) - 3``, ``y = Y + sy + (mvy >> 4) - 3`` and
+``rows = width = 15``.
 
 The cache answers every request with exactly ``rows`` rows, in request order,
 row 0 first. Sample ``j`` of a row is at bits ``10j+9:10j``; a row carries
@@ -182,6 +198,9 @@ the specification's limit is 60. With the 32-entry output FIFO the latency stays
 exact up to 56 cycles; a longer pipeline would need a deeper FIFO. While ``pred_ready`` is low, beats wait and the fixed latency is
 not kept.
 
+``pred_sched`` is not gated by the reset. It can still pulse up to the third
+``mc_clk`` edge after ``mc_rst_n`` falls, for a subblock that the reset drops.
+
 Throughput
 ----------
 
@@ -216,8 +235,10 @@ integration notes (BANCHORY-MC integration notes, Speed grades).
 Registers
 ---------
 
-Registers are 32 bits wide at word addresses. Every access completes in its
-access phase (``apb_pready`` high with ``apb_penable``). Unused bits read 0.
+Registers are 32 bits wide at word addresses, and unused bits read 0. An
+access completes in its first access cycle, except that one starting in the
+first two ``pclk`` cycles after ``presetn`` is released gets up to two wait
+states.
 
 ==========  ==============  ======  ===========  =====================================================
 address     name            access  side         content
@@ -233,9 +254,13 @@ address     name            access  side         content
 ==========  ==============  ======  ===========  =====================================================
 
 An access to any other address, and a write to a read-only register, ends with
-``apb_pslverr`` set and has no effect. The registers of the ``mc_clk`` side are
-copies, refreshed through a handshake at least every 32 ``pclk`` cycles, so a
-read can lag the counter by that long. The copies are cleared while the
+``apb_pslverr`` set and has no effect. An access that ends with
+``apb_pslverr`` set returns data 0. ``IGNORED`` and ``CMD_ERRORS`` count a
+command when its first beat is accepted.
+
+The registers of the ``mc_clk`` side are copies, refreshed through a handshake
+at least every 32 ``pclk`` cycles, and a read can lag the port event that it
+counts by up to 32 ``pclk`` cycles. The copies are cleared while the
 ``mc_clk`` domain is in reset and by ``presetn``, and read 0 until the first
 transfer after the reset has arrived.
 
@@ -264,17 +289,10 @@ registers, up to two ``mc_clk`` cycles after the ports show the stall. A bit
 that reads 1 reads with ``busy`` at 1 in the same read, and ``output_wait``
 never reads 1 while ``pred_ready`` is held high.
 
-Under the resets both bits behave as ``busy``. A read that starts in the first
-three ``pclk`` cycles after ``mc_rst_n`` falls, before the ``pclk`` side has
-seen the reset, can still complete with the last copy. Later reads of
-``STATUS`` while ``mc_rst_n`` is low end with ``apb_pslverr`` set and data 0.
-After either reset the copies read 0 until the first transfer after the reset
-has arrived, and reads in the first ``pclk`` cycles after ``presetn`` is
-released can end with ``apb_pslverr`` set and data 0 until the ``mc_clk`` side
-is seen up again. After ``mc_rst_n`` both bits are 0 in the first transfer,
-since the unit has dropped all that was in flight. After ``presetn`` alone the
-``mc_clk`` side has kept running, so the first transfer shows the stall as it
-then stands.
+Under the resets both bits behave as ``busy`` (Resets). After ``mc_rst_n``
+both bits are 0 in the first transfer, since the unit has dropped all that was
+in flight. After ``presetn`` alone the ``mc_clk`` side has kept running, so
+the first transfer shows the stall as it then stands.
 
 A change of ``CTRL`` reaches the ``mc_clk`` side through a handshake and
 applies to block commands whose first beat is accepted after it arrives.
@@ -300,25 +318,34 @@ no transfer completes on its ports while the domain is in reset.
 ``mc_rst_n`` is the decoding pipe's reset. The command source, the reference
 cache and reconstruction are reset with it and drop all that is in flight.
 Commands, windows and beats in the unit are lost. The counters return to 0.
-The ``pclk`` domain keeps running: ``RESETS`` bit 0 reads 1, and reads of
-``STATUS``, ``PIECES``, ``IGNORED`` and ``CMD_ERRORS`` end with
-``apb_pslverr`` set and data 0. Writes to ``CTRL`` are accepted.
+The ``pclk`` domain keeps running and accepts writes to ``CTRL``. A read that
+starts in the first three ``pclk`` cycles after ``mc_rst_n`` falls, before the
+``pclk`` side has seen the reset, can still complete with the last copy. In a
+read that starts after those three cycles, while the pin is low, ``RESETS``
+bit 0 reads 1, and reads of ``STATUS``, ``PIECES``, ``IGNORED`` and
+``CMD_ERRORS`` end with ``apb_pslverr`` set. ``RESETS`` bit 0 reads 0 again
+before ``cmd_ready`` rises after the release.
 
 ``presetn`` resets ``CTRL`` to its reset value and ends any access. The
 ``mc_clk`` domain keeps running, finishes the commands it has accepted with
-the settings they were accepted with, and holds ``cmd_ready`` low.
+the settings they were accepted with, and holds ``cmd_ready`` low. Until the
+``mc_clk`` side has seen the reset, ``cmd_ready`` can still be high, up to the
+fourth ``mc_clk`` edge after ``presetn`` falls. A first beat accepted then
+takes the ``CTRL`` that was in force before the reset. Reads of ``STATUS``,
+``PIECES``, ``IGNORED`` and ``CMD_ERRORS`` in the first ``pclk`` cycles after
+``presetn`` is released can end with ``apb_pslverr`` set until the
+``mc_clk`` side is seen up again.
 
 After either reset ends, the ``pclk`` side sends ``CTRL`` through the
 handshake again, and ``cmd_ready`` stays low until that transfer has arrived.
-With both clocks at their functional frequencies the transfer arrives within
-64 ``mc_clk`` cycles of the later release, however short the reset was;
-``cmd_ready`` then follows the intake. The ``mc_clk`` side counts itself out
-of reset only after the ``pclk`` side has seen it in reset, so a reset of
-``mc_clk`` alone that ends between two ``pclk`` edges still ends in a replay.
-An APB access may start in
-the first ``pclk`` cycle after ``presetn`` is released, and a command beat may
-be offered in the first ``mc_clk`` cycle after ``mc_rst_n`` is released; the
-beat is accepted once ``cmd_ready`` rises.
+The transfer arrives within 64 ``mc_clk`` cycles of the later release, however
+short the reset was, and ``cmd_ready`` then follows the intake. The ``mc_clk``
+side counts itself out of reset only after the ``pclk`` side has seen it in
+reset, so a reset of ``mc_clk`` alone that ends between two ``pclk`` edges
+still ends in a replay. An APB access may start in the first ``pclk`` cycle
+after ``presetn`` is released, and a command beat may be offered in the first
+``mc_clk`` cycle after ``mc_rst_n`` is released. The beat is accepted once
+``cmd_ready`` rises.
 
 Scan
 ----

@@ -319,8 +319,8 @@ two-stage synchronizer on both edges, so no register sees it between clock
 edges. Valid and ready outputs
 are ANDed with the pin and with the synchronizer's output: they drop at once
 when the pin falls and rise only with the logic. The ``mc_clk`` side learns of
-an APB reset from the same pair, so it holds ``cmd_ready`` low within a few
-cycles of ``presetn`` falling.
+an APB reset from the same pair and then holds ``cmd_ready`` low
+(BANCHORY-MC interface, Resets).
 
 The reset pins are timed only so that each synchronizer's first stage is a
 checked endpoint, and every path from a reset pin is bounded to one period of
