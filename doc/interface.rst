@@ -151,7 +151,8 @@ bits        name      meaning
 For a translational piece of ``w`` by ``h`` samples at ``(px, py)`` with the
 list's vector ``(mvx, mvy)``, the request has ``x = px + (mvx >> 4) - 4``,
 ``y = py + (mvy >> 4) - 4``, ``rows = h + 9`` and ``width = w + 9``. For an
-affine subblock at ``(sx, sy)`` inside the block, with its own vector,
+affine subblock at ``(sx, sy)`` inside the block, with its own vector
+``(mvx, mvy)`` (BANCHORY-MC specification, Subblock vectors), the request has
 ``x = X + sx + (mvx >> 4) - 3``, ``y = Y + sy + (mvy >> 4) - 3`` and
 ``rows = width = 15``.
 
@@ -260,8 +261,11 @@ command when its first beat is accepted.
 
 The registers of the ``mc_clk`` side are copies, refreshed through a handshake
 at least every 32 ``pclk`` cycles, and a read can lag the port event that it
-counts by up to 32 ``pclk`` cycles. The copies are cleared while the
-``mc_clk`` domain is in reset and by ``presetn``, and read 0 until the first
+counts by up to 32 ``pclk`` cycles. The value that a transfer carries is held
+on the ``mc_clk`` side without a reset and changes only when the next transfer
+is loaded, so a transfer under way when ``mc_rst_n`` falls still delivers a
+whole copy. The copies are cleared once the ``pclk`` side has seen the
+``mc_clk`` domain in reset and by ``presetn``, and read 0 until the first
 transfer after the reset has arrived.
 
 Revisions
@@ -318,10 +322,11 @@ no transfer completes on its ports while the domain is in reset.
 ``mc_rst_n`` is the decoding pipe's reset. The command source, the reference
 cache and reconstruction are reset with it and drop all that is in flight.
 Commands, windows and beats in the unit are lost. The counters return to 0.
-The ``pclk`` domain keeps running and accepts writes to ``CTRL``. A read that
-starts in the first three ``pclk`` cycles after ``mc_rst_n`` falls, before the
-``pclk`` side has seen the reset, can still complete with the last copy. In a
-read that starts after those three cycles, while the pin is low, ``RESETS``
+The ``pclk`` domain keeps running and accepts writes to ``CTRL``. It sees the
+reset within the first three ``pclk`` cycles after ``mc_rst_n`` falls. A read
+that starts before then returns the last copy of ``STATUS``, ``PIECES``,
+``IGNORED`` or ``CMD_ERRORS``, and ``RESETS`` bit 0 at 0. In a read that
+starts after those three cycles, while the pin is low, ``RESETS``
 bit 0 reads 1, and reads of ``STATUS``, ``PIECES``, ``IGNORED`` and
 ``CMD_ERRORS`` end with ``apb_pslverr`` set. ``RESETS`` bit 0 reads 0 again
 before ``cmd_ready`` rises after the release.

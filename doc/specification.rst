@@ -116,11 +116,27 @@ and ``v2`` of the list::
   six-parameter:   dvx = (v2x - v0x) << (7 - h)
                    dvy = (v2y - v0y) << (7 - h)
 
-The subblock whose top-left sample is at ``(sx, sy)`` inside the block has its
-centre at ``(xc, yc) = (sx + 4, sy + 4)`` and the vector::
+Each 8x8 subblock has its top-left sample at ``(sx, sy)`` inside the whole
+block, not the piece (a 32x32 block's top-right subblock is subblock 1 of
+piece 1). It takes its vector at the position ``(xp, yp)`` given by the first
+row that matches it:
 
-  mvx = Clip3(-131072, 131071, ((v0x << 7) + dhx * xc + dvx * yc + 64) >> 7)
-  mvy = Clip3(-131072, 131071, ((v0y << 7) + dhy * xc + dvy * yc + 64) >> 7)
+=============================================  ==========================
+subblock                                       ``(xp, yp)``
+=============================================  ==========================
+top-left, ``(sx, sy) = (0, 0)``                ``(0, 0)``
+top-right, ``(W - 8, 0)``                      ``(W, 0)``
+bottom-left, ``(0, H - 8)``, six-parameter     ``(0, H)``
+any other                                      ``(sx + 4, sy + 4)``
+=============================================  ==========================
+
+The three corner positions give ``v0``, ``v1`` and ``v2`` exactly, and every
+other subblock takes the vector at its centre. With the 7-bit shift rounded
+symmetrically about zero::
+
+  S(v) = v >= 0 ? (v + 64) >> 7 : -((-v + 64) >> 7)
+  mvx  = Clip3(-131072, 131071, S((v0x << 7) + dhx * xp + dvx * yp))
+  mvy  = Clip3(-131072, 131071, S((v0y << 7) + dhy * xp + dvy * yp))
 
 Interpolation
 ~~~~~~~~~~~~~
@@ -132,15 +148,24 @@ For a subblock of ``w`` by ``h`` samples at ``(px, py)`` with vector
 with ``fx = (mvx & 15) >> 2`` and ``fy = (mvy & 15) >> 2``. A prediction sample
 at column ``c`` and row ``r`` of the subblock is::
 
-  A(c, y) = (sum over t of K[fx][t] * R(px + ix + c - 3 + t, y)) >> 2
+  A(c, y) = (sum over t of K[fx][t] * R(px + ix + c - 3 + t, y) + a) >> 2
   P(c, r) = (sum over t of K[fy][t] * A(c, py + iy + r - 3 + t)) >> 6
+
+The rounding term ``a`` is 2 where the vertical phase ``fy`` is not 0 and 0
+where it is 0, so the first stage rounds only ahead of a vertical filter. For
+a translational subblock ``fy`` is the quarter phase. With each list rounded
+to a sample as ``(P + 8) >> 4`` (Uni-prediction), a sample at an integer or
+1-D position is AVS3's ``(s + 32) >> 6`` of the single filter sum ``s``, and
+one at a 2-D position is AVS3's ``(sv + 512) >> 10`` of the vertical sum
+``sv`` over ``A``.
 
 ``A`` fits 16 bits signed and ``P`` 17 bits signed for every input, because
 the positive taps of either table add up to at most 88 and its negative taps
-to at least -24. ``P`` carries 14-bit precision: an integer vector gives ``P = 16 * R``.
-Translational subblocks with BIO need ``P`` one sample beyond each edge
-(``c`` from -1 to ``w``, ``r`` from -1 to ``h``), and every translational
-subblock is filtered over that border so that all take the same path.
+to at least -24. An integer vector gives ``P = 16 * R``, so ``P`` carries
+14-bit precision. Translational subblocks with BIO need ``P`` one sample
+beyond each edge (``c`` from -1 to ``w``, ``r`` from -1 to ``h``), and every
+translational subblock is filtered over that border so that all take the same
+path.
 
 Uni-prediction
 ~~~~~~~~~~~~~~
@@ -169,7 +194,9 @@ which selects apply are in the interface document.
 BIO
 ~~~
 
-For each sample of the subblock and each list ``L``::
+BIO takes ``P0`` and ``P1`` exactly as Interpolation defines ``P``, first
+stage rounding included. For each sample of the subblock and each list
+``L``::
 
   gxL = (PL(c + 1, r) >> 6) - (PL(c - 1, r) >> 6)
   gyL = (PL(c, r + 1) >> 6) - (PL(c, r - 1) >> 6)
@@ -304,14 +331,19 @@ both. The constraints take the grade as a setting (``MC_GRADE``, 1125 or
 1250), which sets the ``mc_clk`` period and the port budgets that are shares
 of it, and nothing else. ``CTRL`` crosses from ``pclk`` to ``mc_clk`` by a
 request and acknowledge handshake through two-stage synchronizers, with the
-data held while the request is up; the status registers cross the other way
-in the same manner. Each domain's reset state reaches the other through a
+data held while the request is up. The status registers cross the other way
+in the same manner. Their holding register on the ``mc_clk`` side
+(``status_hold``) has no reset and changes only when a new transfer is
+loaded, so a capture in progress when ``mc_rst_n`` falls reads the last copy.
+Metal revision 1's holding bits of ``rows_wait`` and ``output_wait`` behave
+in the same way. Each domain's reset state reaches the other through a
 two-stage synchronizer.
 
 Control registers reset synchronously to their domain's synchronized reset,
 because ASAP7's scan flops have no asynchronous reset. These are the valid
 and ready flags, state machines, counters, pointers, credits and bank states,
-the ``CTRL`` and status registers, and the handshake flops. Datapath
+the ``CTRL`` registers, the ``pclk`` copies of the status registers, and the
+handshake flops. Datapath
 registers (samples, filter products and sums, gradients, FIFO and store data,
 and the pin registers of data inputs) have no reset, because a valid flag
 that does reset qualifies every value they hold. Each reset pin passes a
@@ -604,7 +636,8 @@ register            base              metal revision 1
 cycle. Both bits are taken from registers, not from the ports, since
 ``pred_ready`` has the least input slack. They travel with ``busy`` through
 the status handshake: a holding bit beside ``status_hold`` on ``mc_clk``,
-loaded and cleared as it is, and a copy beside ``copy_busy`` on ``pclk``.
+loaded as it is and with no reset, and a copy beside ``copy_busy`` on
+``pclk``, loaded and cleared as it is.
 ``apb_prdata`` is registered in the APB setup phase and its flops keep their
 inputs, so the new read data bits (``ID`` bit 0, ``STATUS`` bits 1 and 2) get
 registers of their own, loaded on the same condition, and are ORed into the
@@ -626,9 +659,10 @@ groups                        region          function
 
 A load-enabled bit uses its group's ``AOI22x1`` as the multiplexer on the
 ungated clock, selected by the enable of the clock gate of the register it
-follows, so the change never edits the clock tree. The clears need no reset
-net of their own: while that enable is high, the ``D`` input of
-``status_req`` (``status_ack``) equals the synchronized reset of its domain.
+follows, so the change never edits the clock tree. The clears of the ``pclk``
+copies need no reset net of their own. While the status gate's enable is
+high and ``mc_alive`` is 1, the ``D`` input of ``status_ack`` equals the
+synchronized APB reset, and the two give the clear of ``copy_busy``.
 
 Method
 ~~~~~~
