@@ -67,7 +67,10 @@
       "tests/cases/uni_edges_requests.hex",
       "tests/cases/uni_edges_beats.hex",
       "tests/cases/uni_edges_summaries.hex",
-      "tests/cases/uni_edges_picture.hex"
+      "tests/cases/uni_edges_picture.hex",
+      "tests/cases/avs3/commands.hex",
+      "tests/cases/avs3/picture.hex",
+      "tests/cases/avs3/expected.hex"
     ],
     "seconds": 40,
     "plusargs": [
