@@ -146,7 +146,7 @@
  );
  
    logic apb_alive;
-@@ -131,4 +134,12 @@
+@@ -131,6 +134,14 @@
      status_hold <= {busy, errors, ignored, pieces};
    end
  
@@ -158,7 +158,9 @@
 +    end
 +  end
 +
- endmodule
+ `ifndef SYNTHESIS
+   // checked in reset too, once a load has given the copy a value
+   status_hold_at_load: assert property (@(posedge clk) !$past(status_load) && !$isunknown($past(status_hold))
 --- a/rtl/mc_registers.sv
 +++ b/rtl/mc_registers.sv
 @@ -10,6 +10,7 @@

@@ -131,4 +131,10 @@ module mc_register_bridge (
     status_hold <= {busy, errors, ignored, pieces};
   end
 
+`ifndef SYNTHESIS
+  // checked in reset too, once a load has given the copy a value
+  status_hold_at_load: assert property (@(posedge clk) !$past(status_load) && !$isunknown($past(status_hold))
+                                        |-> status_hold === $past(status_hold));
+`endif
+
 endmodule
