@@ -146,7 +146,7 @@
  );
  
    logic apb_alive;
-@@ -131,6 +134,14 @@
+@@ -131,10 +134,20 @@
      status_hold <= {busy, errors, ignored, pieces};
    end
  
@@ -161,6 +161,12 @@
  `ifndef SYNTHESIS
    // checked in reset too, once a load has given the copy a value
    status_hold_at_load: assert property (@(posedge clk) !$past(status_load) && !$isunknown($past(status_hold))
+                                         |-> status_hold === $past(status_hold));
++  wait_hold_at_load: assert property (@(posedge clk) !$past(status_load) && !$isunknown($past(wait_hold))
++                                      |-> wait_hold === $past(wait_hold));
+ `endif
+ 
+ endmodule
 --- a/rtl/mc_registers.sv
 +++ b/rtl/mc_registers.sv
 @@ -10,6 +10,7 @@
