@@ -94,8 +94,7 @@ Revisions
 ---------
 
 Each grade is delivered as a base layout and as metal revision 1 of it. The
-base of release 1.2 carries 106 groups of spare cells and otherwise keeps
-release 1.1's RTL and flow. Metal revision 1 adds the ``STATUS`` bits
+base carries 106 groups of spare cells. Metal revision 1 adds the ``STATUS`` bits
 ``rows_wait`` and ``output_wait`` and reads ``ID`` 0x4D43_0101 (interface
 document, Revisions). It changes only M2 to M5 and the vias V1 to V4: every
 cell, pin, the outline, the supply straps, M6 and M7 and the clock tree are

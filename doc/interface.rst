@@ -12,7 +12,8 @@ Ports
 
 Every valid/ready port transfers a word in each cycle in which both valid and
 ready are high at the rising edge of its clock. Every output is driven from a
-flop. Valid and ready outputs pass only through the gate that forces them low
+flop, except that ``apb_prdata`` bits 2 to 0 of metal revision 1 are the OR of
+two flops (Revisions). Valid and ready outputs pass only through the gate that forces them low
 while their domain is in reset. Outside a reset, a valid output stays high
 with its word unchanged until the word is taken. An input's valid may fall
 before its word is taken.

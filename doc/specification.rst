@@ -613,7 +613,7 @@ Metal-only changes
 
 A change that arrives once the base masks are made is built from the spare
 cells and their wiring alone, on each grade's delivered database, and
-released as a metal revision. The base keeps release 1.1's RTL and flow. The
+released as a metal revision. The
 interface document gives what each revision shows at the registers.
 
 Metal revision 1
