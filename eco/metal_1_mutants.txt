@@ -1,6 +1,4 @@
 # newer than busy, never inconsistent with it
-output_wait_hold-enable_status_load_inverted  Loaded in every cycle but the load, the bit is only newer than the busy it travels with. A beat reaches the port long after busy rises, so no read shows output_wait without busy, and a newer level is within the lag that the interface document allows.
-output_wait_hold-enable_status_load_dropped  Loaded in every cycle, the bit is only newer than the busy it travels with. A beat reaches the port long after busy rises, so no read shows output_wait without busy, and a newer level is within the lag that the interface document allows.
 output_wait_copy-enable_status_capture_dropped  The copy takes the holding bit up to two pclk cycles before busy is captured, so output_wait is only newer than busy. A beat reaches the port long after busy rises, so no read shows output_wait without busy.
 
 # cleared by mc_alive as well

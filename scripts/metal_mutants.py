@@ -24,16 +24,14 @@ REGISTERS = [
     {
         'file': 'rtl/mc_register_bridge.sv',
         'block': '''  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      wait_hold <= 2'd0;
-    end else if (status_load) begin
+    if (status_load) begin
       wait_hold <= {output_wait, rows_wait};
     end
   end
 ''',
         'clock': 'clk',
         'bits': [('rows_wait_hold', 'wait_hold[0]', 'rows_wait'), ('output_wait_hold', 'wait_hold[1]', 'output_wait')],
-        'clear': ['!rst_n'],
+        'clear': [],
         'enable': ['status_load'],
         'gate': [],
     },
