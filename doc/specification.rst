@@ -52,8 +52,9 @@ fixed latency                  at most 60 cycles from ``pred_sched`` to     the 
 cells                          about 50,000 planned, at most 100,000 by     the same
                                the sign-off limit
 leakage recovery               an ECO on the closed database, no setup or   the same, on the grade's own
-                               hold miss, TT leakage at most the lower of   closed database, at most
-                               the closed design's and 0.8535 mW            0.9026 mW
+                               hold miss, TT leakage at most the lower of   closed database, at most the
+                               the closed design's and 0.8535 mW            lower of the closed design's and
+                                                                            0.9026 mW
 =============================  ===========================================  ===========================================
 
 Processing

@@ -21,8 +21,9 @@ figure = "hold_slack_ns"
 min = 0.0
 
 # leakage at TT on the workload's activity must not exceed the lower of the closed
-# design's figure by sign-off's power check and release 1.2's delivered figure
-# (0.8535 mW, run R16), so that a new layout cannot raise the delivered leakage
+# design's figure by sign-off's power check (0.8722 mW, run R19) and release 1.2's
+# delivered figure (0.8535 mW, run R16), so that a new layout cannot raise the
+# delivered leakage
 [[goal]]
 figure = "leakage_power_mw"
 max = 0.8535
