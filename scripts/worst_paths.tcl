@@ -443,14 +443,24 @@ foreach entry $kept {
   if {[catch {
     set delay [expr {$check eq "setup" ? "max" : "min"}]
     # the body runs in the caller's scope only as a list
+    # an input timed against both clocks has a path in each group, and report_checks
+    # may give another group's first, so the path with the search's slack is kept
     with_output_to_variable text [list report_checks -path_delay $delay -from [dict get $path start] \
-      -to [dict get $path end] -format full_clock_expanded -digits 1]
-    set found ""
-    regexp {(-?[0-9.]+)\s+slack} $text -> found
-    if {$found eq "" || abs($found - [dict get $path slack]) > 0.15} {
-      error [format "the reported path has slack '%s', not %.1f" $found [dict get $path slack]]
+      -to [dict get $path end] -group_path_count 4 -format full_clock_expanded -digits 1]
+    set chosen ""
+    set slacks {}
+    foreach part [lrange [split [string map [list "Startpoint:" "\x01Startpoint:"] $text] "\x01"] 1 end] {
+      set found ""
+      regexp {(-?[0-9.]+)\s+slack} $part -> found
+      lappend slacks $found
+      if {$chosen eq "" && $found ne "" && abs($found - [dict get $path slack]) <= 0.15} {
+        set chosen $part
+      }
     }
-    lappend paths "" "$label, $check at $corner in $mode" [trimmed $text]
+    if {$chosen eq ""} {
+      error [format "the reported paths have slack '%s', not %.1f" [join $slacks ', '] [dict get $path slack]]
+    }
+    lappend paths "" "$label, $check at $corner in $mode" [trimmed $chosen]
   } message]} {
     fail "$label: path not reported: $message"
   }
