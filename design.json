@@ -68,9 +68,11 @@
       "tests/cases/uni_edges_beats.hex",
       "tests/cases/uni_edges_summaries.hex",
       "tests/cases/uni_edges_picture.hex",
-      "tests/cases/avs3/commands.hex",
-      "tests/cases/avs3/picture.hex",
-      "tests/cases/avs3/expected.hex"
+      "tests/cases/avs3_commands.hex",
+      "tests/cases/avs3_requests.hex",
+      "tests/cases/avs3_beats.hex",
+      "tests/cases/avs3_summaries.hex",
+      "tests/cases/avs3_picture.hex"
     ],
     "seconds": 40,
     "plusargs": [

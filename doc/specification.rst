@@ -847,14 +847,16 @@ run                    content
                        the output stalled through the reset, and a 2 ns pulse
 ``test=reset_apb``     ``presetn`` alone in mid-traffic, during a ``CTRL`` transfer and
                        for exactly two ``pclk`` cycles
-``test=cases``         the committed test cases, compared with their stored beats, then
-                       the AVS3 case
+``test=cases``         the four committed test cases, the AVS3 case last, compared with
+                       their stored requests and beats
 =====================  ==================================================================
 
 The latency figure is printed only by runs with ``pred_ready`` high and no
 reset, and the block interval only by the workload. The committed test cases
 in ``tests/cases/`` are written by ``tests/generate_cases.sv`` from the
-reference model. The AVS3 case in ``tests/cases/avs3/`` is written by hand.
-Its few expected requests and beats follow the AVS3 reference software (HPM)
-for the corner subblocks, the affine vector rounding and both interpolation
-stages, and the model's expectations and the ports must both match them.
+reference model. The AVS3 case's commands, picture and seven expected
+requests and beats are written by hand in ``tests/cases/avs3/``, the values
+from the AVS3 reference software (HPM) for the corner subblocks, the affine
+vector rounding and both interpolation stages. The generator stops when the
+model's requests and beats differ from them, and the bench holds the ports to
+the stored requests and beats that it then writes.

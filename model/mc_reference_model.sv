@@ -138,7 +138,7 @@ package mc_reference_model;
   endfunction
 
   // committed test cases and the bench's tables for them
-  localparam int CASE_COUNT = 3;
+  localparam int CASE_COUNT = 4;
   localparam int CASE_COMMANDS = 64;
   localparam int CASE_REQUESTS = 1024;
   localparam int CASE_BEATS = 4096;
@@ -147,7 +147,8 @@ package mc_reference_model;
     case (index)
       0:       return "translational_bio_bgc";
       1:       return "affine_extreme";
-      default: return "uni_edges";
+      2:       return "uni_edges";
+      default: return "avs3";
     endcase
   endfunction
 

@@ -168,6 +168,97 @@ module generate_cases;
     end
   endfunction
 
+  // the AVS3 case's commands and picture are written by hand in tests/cases/avs3, with its expected values
+  string       avs3_directory = "tests/cases/avs3";
+  logic [127:0] avs3_commands [2 * CASE_COMMANDS + 1];
+  logic [15:0]  avs3_picture [2 * 16 * TILE_SIZE * TILE_SIZE];
+  logic [63:0]  avs3_expected [1 + 4 * 16];
+  int           avs3_errors = 0;
+
+  function automatic void build_avs3();
+    int count;
+    foreach (avs3_commands[n]) avs3_commands[n] = '1;
+    foreach (avs3_picture[n]) avs3_picture[n] = '1;
+    $readmemh({avs3_directory, "/commands.hex"}, avs3_commands);
+    $readmemh({avs3_directory, "/picture.hex"}, avs3_picture);
+    count = int'(avs3_commands[0]);
+    if (count < 1 || count > CASE_COMMANDS) begin
+      $fatal(1, "%s/commands.hex states %0d commands", avs3_directory, count);
+    end
+    for (int n = 0; n < count; n++) begin
+      commands.push_back(command_t'({avs3_commands[2 * n + 2], avs3_commands[2 * n + 1]}));
+    end
+    for (int list = 0; list < 2; list++) begin
+      for (int ref_idx = 0; ref_idx < 16; ref_idx++) begin
+        if (avs3_picture[(16 * list + ref_idx) * TILE_SIZE * TILE_SIZE] <= 16'h03FF) begin
+          for (int n = 0; n < TILE_SIZE * TILE_SIZE; n++) begin
+            if (avs3_picture[(16 * list + ref_idx) * TILE_SIZE * TILE_SIZE + n] > 16'h03FF) begin
+              $fatal(1, "%s/picture.hex: tile of list %0d reference %0d is not complete", avs3_directory, list, ref_idx);
+            end
+            tile[n] = avs3_picture[(16 * list + ref_idx) * TILE_SIZE * TILE_SIZE + n][9:0];
+          end
+          load_tile(list, ref_idx, tile);
+        end
+      end
+    end
+  endfunction
+
+  // The model's requests and beats must give the values typed in from the AVS3 decoding
+  // process, so that a model that leaves AVS3 cannot write the case.
+  function automatic void check_avs3(input request_t requests [$], input beat_t beats [$]);
+    int       count;
+    int       kind;
+    int       block;
+    int       place;
+    int       seen;
+    logic [63:0] model_word;
+    bit       found;
+
+    foreach (avs3_expected[n]) avs3_expected[n] = '1;
+    $readmemh({avs3_directory, "/expected.hex"}, avs3_expected);
+    count = int'(avs3_expected[0]);
+    if (count < 1 || count > 16) begin
+      $fatal(1, "%s/expected.hex states %0d values", avs3_directory, count);
+    end
+    for (int n = 0; n < count; n++) begin
+      kind = int'(avs3_expected[4 * n + 1]);
+      block = int'(avs3_expected[4 * n + 2]);
+      place = int'(avs3_expected[4 * n + 3]);
+      seen = 0;
+      found = 1'b0;
+      if (kind == 1) begin
+        foreach (requests[m]) begin
+          if (!found && int'(requests[m].block) == block) begin
+            if (seen == place) begin
+              model_word = requests[m].data;
+              found = 1'b1;
+            end
+            seen++;
+          end
+        end
+      end else begin
+        foreach (beats[m]) begin
+          if (!found && int'(beats[m].block) == block) begin
+            if (seen == place) begin
+              model_word = beats[m].data;
+              found = 1'b1;
+            end
+            seen++;
+          end
+        end
+      end
+      if (!found) begin
+        $display("ERROR: AVS3 case block %0d %s %0d: the model gives none", block, kind == 1 ? "request" : "beat", place);
+        avs3_errors++;
+      end else if (model_word !== avs3_expected[4 * n + 4]) begin
+        $display("ERROR: AVS3 case block %0d %s %0d: the model gives %016h, AVS3 gives %016h", block,
+                 kind == 1 ? "request" : "beat", place, model_word, avs3_expected[4 * n + 4]);
+        avs3_errors++;
+      end
+    end
+    $display("avs3: %0d values typed in, %0d differ from the model", count, avs3_errors);
+  endfunction
+
   // files
   function automatic int open_file(input string name, input string suffix);
     int    file;
@@ -207,6 +298,9 @@ module generate_cases;
         summaries.push_back(summary);
         block_number++;
       end
+    end
+    if (name == "avs3") begin
+      check_avs3(requests, beats);
     end
     if (commands.size() > CASE_COMMANDS || requests.size() > CASE_REQUESTS || beats.size() > CASE_BEATS) begin
       $fatal(1, "case %s: %0d commands, %0d requests, %0d beats exceed the bench's tables",
@@ -271,11 +365,15 @@ module generate_cases;
       case (index)
         0:       build_translational();
         1:       build_affine();
-        default: build_uni_edges();
+        2:       build_uni_edges();
+        default: build_avs3();
       endcase
       write_case(index);
     end
     clear_tiles();
+    if (avs3_errors != 0) begin
+      $fatal(1, "the model differs from AVS3 in %0d values of the AVS3 case", avs3_errors);
+    end
     $finish;
   end
 
