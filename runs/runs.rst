@@ -263,6 +263,28 @@ this table.
      - 0 router, 0 deck beyond the stock markers
      - as R17 (Vt swaps only)
      - ``R18_views_spacing.rst``
+   * - R19
+     - both
+     - 0629545 to 76b7bee
+     - the AVS3 mends laid out: GDS of both grades' bases, leakage ECOs and metal revision 1; record runs of the six configurations over the timing, power and layout checks
+     - +23.6 / +14.8 ps closed, +10.0 / +10.0 ps after the ECO (sign-off +28.1 / +20.9, +12.7 / +12.5 ps)
+     - 0
+     - +5.4 / +5.1 ps closed, +7.2 / +4.6 ps after the ECO (sign-off +5.3 / +5.4, +6.5 / +4.2 ps)
+     - 0
+     - 0 router
+     - 12,475 / 12,598 um2, 60.7% / 61.1%
+     - ``R19_avs3_mends.rst``
+   * - R20
+     - both
+     - a5ccbc0
+     - release run in a fresh clone: the R19 layouts rebuilt byte for byte and the six configurations signed off with the release bars
+     - sign-off as R19
+     - 0
+     - sign-off as R19
+     - 0
+     - 0 router, 0 deck beyond the stock markers
+     - as R19
+     - ``R20_release_1_3.rst``
 
 Synthesis of the array at four and five lanes, which set ``LANES``, is
 recorded in ``lane_count.rst``.
