@@ -147,7 +147,7 @@ Second round
    * - R2-6
      - status copies read stale values after a reset
      - minor
-     - copies cleared in reset and read 0 until the first transfer
+     - copies cleared in reset and read 0 until the first transfer; after ``presetn`` that transfer can carry the copy from before the reset, which the interface states (Registers)
      - ``test=reset_mc``, ``test=reset_apb``
    * - R2-7
      - affine subblocks reach their first block two rows earlier

@@ -262,12 +262,14 @@ command when its first beat is accepted.
 
 The registers of the ``mc_clk`` side are copies, refreshed through a handshake
 at least every 32 ``pclk`` cycles, and a read can lag the port event that it
-counts by up to 32 ``pclk`` cycles. The value that a transfer carries is held
-on the ``mc_clk`` side without a reset and changes only when the next transfer
-is loaded, so a transfer under way when ``mc_rst_n`` falls still delivers a
-whole copy. The copies are cleared once the ``pclk`` side has seen the
-``mc_clk`` domain in reset and by ``presetn``, and read 0 until the first
-transfer after the reset has arrived.
+counts by up to 32 ``pclk`` cycles. The first transfer after ``presetn`` can
+carry a copy from before the reset, so a read that starts in the first 16
+``pclk`` cycles after the release can also lag by the length of the reset. The
+value that a transfer carries is held on the ``mc_clk`` side without a reset
+and changes only when the next transfer is loaded, so a transfer under way when
+``mc_rst_n`` falls still delivers a whole copy. The copies are cleared once the
+``pclk`` side has seen the ``mc_clk`` domain in reset and by ``presetn``, and
+read 0 until the first transfer after the reset has arrived.
 
 Revisions
 ~~~~~~~~~
@@ -296,8 +298,9 @@ never reads 1 while ``pred_ready`` is held high.
 
 Under the resets both bits behave as ``busy`` (Resets). After ``mc_rst_n``
 both bits are 0 in the first transfer, since the unit has dropped all that was
-in flight. After ``presetn`` alone the ``mc_clk`` side has kept running, so
-the first transfer shows the stall as it then stands.
+in flight. After ``presetn`` alone the ``mc_clk`` side has kept running, and
+the first transfer can carry the bits from before the reset, as it can the
+counts (Registers). The next transfer shows the stall as it then stands.
 
 A change of ``CTRL`` reaches the ``mc_clk`` side through a handshake and
 applies to block commands whose first beat is accepted after it arrives.
